@@ -17,6 +17,42 @@ global_placement -density $density -overflow 0.3
 set plan [dict create core_clk 13 disp_clk 2 apb_clk 1]
 stitch_chains $plan $build/scan_chains.txt
 
+# PORT BUFFERS
+# Every port but the clocks meets one buffer and nothing else on its side of the net, so that the block's pins see a
+# known load and drive. The buffers start at their ports and are kept from later repair, which could take them out.
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_ports {core_clk disp_clk apb_clk}
+proc bare_ports {} {
+    global clock_ports
+    set bare {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} continue
+        foreach iterm [$net getITerms] {
+            if {[$port getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+                if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend bare $port
+                    break
+                }
+            }
+        }
+    }
+    return $bare
+}
+set count 0
+foreach port [bare_ports] {
+    lassign [$port getFirstPinLocation] ok x y
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $port_buffer -buffer_name port_buffer_$count \
+        -net_name port_net_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set_dont_touch [get_cells port_buffer_$count]
+    incr count
+}
+set left [bare_ports]
+if {[llength $left]} {
+    utl::error FLW 44 "Ports still without a buffer: [lmap port $left {$port getName}]"
+}
+utl::info FLW 45 "$count port buffers inserted"
+
 # GLOBAL PLACEMENT
 global_placement -density $density -skip_initial_place -timing_driven -routability_driven
 

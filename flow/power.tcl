@@ -9,16 +9,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Sized for about 130 mW over the core (3.7 W/mm2) against 2% static drop, fed from the M9 straps, which are the
-# block's supply pins. The strap pitch doubles from M6 to M8, and M9 repeats the M8 pitch.
+# Sized for about 170 mW over the core (4.5 W/mm2) against 2% static drop, fed from the M9 straps, which are the
+# block's supply pins. The strap pitch doubles from M6 to M7, and M8 and M9 repeat the M7 pitch: at twice that pitch
+# the drop read 2.07% (run 010), its worst point a clock buffer beside the north macro row.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.8
 
 # The default via arrays break the cut spacing rules above M6, so these connections set the cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}

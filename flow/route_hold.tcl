@@ -16,11 +16,14 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# HOLD REPAIR
+# SLEW AND HOLD REPAIR
 # The last few hold misses appear only with extracted wires, where a leaf of the tree ends up later than its
 # estimate. Buffers go in at FF with a margin, only new and moved cells are placed, and only their nets are routed
 # again.
 global_route -start_incremental
+# A net whose routed load passed the slew limit at SS (22 pins of one net in run 010) is buffered first.
+report_check_types -max_slew -max_capacitance -violators
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement

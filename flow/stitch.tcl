@@ -1,5 +1,10 @@
-# The clock port that reaches a clock pin, through clock gates, buffers and inverters.
-proc clock_port {iterm} {
+# The clock port that reaches a clock pin, through clock gates, buffers and inverters. With gated_name, the variable of
+# that name is set to 1 if a clock gate lies on the way and to 0 if not.
+proc clock_port {iterm {gated_name ""}} {
+    if {$gated_name ne ""} {
+        upvar 1 $gated_name gated
+    }
+    set gated 0
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
@@ -17,6 +22,7 @@ proc clock_port {iterm} {
         set inst [$driver getInst]
         set master_name [[$inst getMaster] getName]
         if {[string match ICG* $master_name]} {
+            set gated 1
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
             set net [[$inst findITerm A] getNet]
@@ -52,32 +58,59 @@ proc remove_unloaded {net} {
 # Flops are grouped by clock port and each group is cut into chains by location: the flops are sorted west to east and
 # cut into strips of equal count, one strip a chain. In its strip a chain runs north up the western half and back
 # south down the eastern half, so that both ends lie near the scan ports on the south edge. SDFH gives only QN, so
-# every flop inverts the shifted data. No chain may end on a synchroniser's first stage, whose output would then reach
-# a port.
+# every flop inverts the shifted data.
+#
+# A chain's first and last flops are port registers, so both come from ungated branches of the clock, which the tree
+# keeps within the port window around the clock's mean arrival; a flop deep in a gated branch missed it by 1 ps (run
+# 010). Before the strips are cut, each strip's two ends are taken from the ungated flops: these are sorted west to
+# east and cut into as many strips, and the two southernmost flops of each end a chain. No synchroniser flop ends a
+# chain, since a synchroniser's first stage would then reach a port.
 proc stitch_chains {plan definition} {
     set block [ord::get_db_block]
 
     set groups [dict create]
+    set free_groups [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set port [clock_port [$inst findITerm CLK]]
+        set port [clock_port [$inst findITerm CLK] gated]
         if {![dict exists $plan $port]} {
             utl::error FLW 40 "Scan flop [$inst getName] is clocked from '$port', which has no chains"
         }
         lassign [$inst getLocation] x y
-        dict lappend groups $port [list $x $y $inst]
+        if {!$gated && ![string match *meta_q* [$inst getName]] && ![string match *sync_q* [$inst getName]]} {
+            dict lappend free_groups $port [list $x $y $inst]
+        } else {
+            dict lappend groups $port [list $x $y $inst]
+        }
     }
 
     set chain 0
     set records {}
     dict for {port count} $plan {
-        set flops [lsort -integer -index 0 [dict get $groups $port]]
+        # Chain ends from the ungated flops; those left over join the rest.
+        set free [expr {[dict exists $free_groups $port] ? [lsort -integer -index 0 [dict get $free_groups $port]] : {}}]
+        if {[llength $free] < 2 * $count} {
+            utl::error FLW 43 "$port has [llength $free] ungated flops for the ends of $count chains"
+        }
+        set ends {}
+        set rest {}
+        set free_start 0
+        for {set strip 0} {$strip < $count} {incr strip} {
+            set free_length [expr {[llength $free] / $count + ($strip < [llength $free] % $count ? 1 : 0)}]
+            set candidates [lsort -integer -index 1 \
+                [lrange $free $free_start [expr {$free_start + $free_length - 1}]]]
+            incr free_start $free_length
+            lappend ends [lrange $candidates 0 1]
+            lappend rest {*}[lrange $candidates 2 end]
+        }
+        set flops [lsort -integer -index 0 [concat [expr {[dict exists $groups $port] ? [dict get $groups $port] : {}}] \
+            $rest]]
         set total [llength $flops]
         set start 0
         for {set strip 0} {$strip < $count} {incr strip} {
             set length [expr {$total / $count + ($strip < $total % $count ? 1 : 0)}]
-            if {$length > $::env(SCAN_MAX_LENGTH)} {
-                utl::error FLW 41 "Chain $chain on $port would hold $length flops"
+            if {$length + 2 > $::env(SCAN_MAX_LENGTH)} {
+                utl::error FLW 41 "Chain $chain on $port would hold [expr {$length + 2}] flops"
             }
             set members [lrange $flops $start [expr {$start + $length - 1}]]
             incr start $length
@@ -87,11 +120,9 @@ proc stitch_chains {plan definition} {
                 [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
                 [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
             set order [lmap member $order {lindex $member 2}]
-
-            set last [lindex $order end]
-            if {[string match *meta_q* [$last getName]]} {
-                set order [lreplace $order end-1 end $last [lindex $order end-1]]
-            }
+            lassign [lindex $ends $strip] first last
+            set order [concat [list [lindex $first 2]] $order [list [lindex $last 2]]]
+            set length [llength $order]
 
             set previous [[$block findBTerm scan_in\[$chain\]] getNet]
             foreach inst $order {

@@ -155,7 +155,9 @@ module fex_apb_regs (
     assign done_clear = write_commit && (word == IRQ_STATUS) && apb_pwdata[0];
 
     // CONTROL AND SIZE
-    always_ff @(posedge gclk) begin
+    // Registers that APB inputs write run on the free apb_clk, so that their clock arrives with the other port
+    // registers'. Only the frame count and latency, which the core's completion alone changes, stay on the gated clock.
+    always_ff @(posedge apb_clk) begin
         if (apb_rst) begin
             irq_enable_q <= 1'b0;
         end else if (write_commit && word == CTRL) begin
@@ -163,7 +165,7 @@ module fex_apb_regs (
         end
     end
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge apb_clk) begin
         if (apb_rst) begin
             width_q <= 12'd0;
             height_q <= 12'd0;
@@ -174,7 +176,7 @@ module fex_apb_regs (
     end
 
     // START COMMAND CROSSING
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge apb_clk) begin
         if (crossing_rst) begin
             start_toggle_q <= 1'b0;
         end else if (start_accept) begin
@@ -184,7 +186,7 @@ module fex_apb_regs (
 
     // BUSY
     // A frame that outlived an APB reset shows as a rise of the synchronised core busy.
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge apb_clk) begin
         if (crossing_rst) begin
             busy_q <= 1'b0;
         end else begin
@@ -194,13 +196,19 @@ module fex_apb_regs (
 
     // FRAME COMPLETION
     // A completion wins over a clear of DONE in the same cycle.
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge apb_clk) begin
         if (apb_rst) begin
             done_q <= 1'b0;
+        end else begin
+            done_q <= done_event | (done_q & ~done_clear);
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (apb_rst) begin
             frame_count_q <= 32'd0;
             latency_q <= 8'd0;
         end else begin
-            done_q <= done_event | (done_q & ~done_clear);
             if (done_event) begin
                 frame_count_q <= frame_count_q + 32'd1;
                 latency_q <= latency_hold;
