@@ -20,6 +20,7 @@ stitch_chains $plan $build/scan_chains.txt
 # PORT BUFFERS
 # Every port but the clocks meets one buffer and nothing else on its side of the net, so that the block's pins see a
 # known load and drive. The buffers start at their ports and are kept from later repair, which could take them out.
+# global_connect skips a cell marked do not touch, so each buffer joins the supplies before it is marked.
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_ports {core_clk disp_clk apb_clk}
 proc bare_ports {} {
@@ -39,19 +40,20 @@ proc bare_ports {} {
     }
     return $bare
 }
-set count 0
+# insert_buffer numbers the names that it is given.
 foreach port [bare_ports] {
     lassign [$port getFirstPinLocation] ok x y
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $port_buffer -buffer_name port_buffer_$count \
-        -net_name port_net_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set_dont_touch [get_cells port_buffer_$count]
-    incr count
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $port_buffer -buffer_name port_buffer \
+        -net_name port_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+global_connect
+set port_buffers [get_cells port_buffer*]
+set_dont_touch $port_buffers
 set left [bare_ports]
 if {[llength $left]} {
     utl::error FLW 44 "Ports still without a buffer: [lmap port $left {$port getName}]"
 }
-utl::info FLW 45 "$count port buffers inserted"
+utl::info FLW 45 "[llength $port_buffers] port buffers inserted"
 
 # GLOBAL PLACEMENT
 global_placement -density $density -skip_initial_place -timing_driven -routability_driven

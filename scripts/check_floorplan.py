@@ -333,6 +333,20 @@ def check_layers(check, block):
     check.expect(not high, "layers: signal wires above %s on %s" % (TOP_SIGNAL_LAYER, high[:3]))
 
 
+def check_supplies(check, block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            wanted = "VDD" if kind == "POWER" else "VSS"
+            if net is None or net.getName() != wanted:
+                loose.append("%s/%s" % (plain(inst.getName()), iterm.getMTerm().getName()))
+    check.expect(not loose, "supplies: %d supply pins not on VDD or VSS, such as %s" % (len(loose), loose[:3]))
+
+
 def odb_shapes(wire):
     layers = set()
     decoder = odb.dbWireShapeItr()
@@ -362,6 +376,7 @@ def main():
     check_pins(check, placed)
     scanned = check_scan(check, placed)
     check_layers(check, placed)
+    check_supplies(check, placed)
 
     print("check_floorplan: utilization %.1f%% at the floorplan, %.1f%% placed; %d flops on %d chains"
           % (100 * start, 100 * final, scanned, len(CHAINS)))
