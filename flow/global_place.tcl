@@ -19,8 +19,9 @@ stitch_chains $plan $build/scan_chains.txt
 
 # PORT BUFFERS
 # Every port but the clocks meets one buffer and nothing else on its side of the net, so that the block's pins see a
-# known load and drive. The buffers start at their ports and are kept from later repair, which could take them out.
-# global_connect skips a cell marked do not touch, so each buffer joins the supplies before it is marked.
+# known load and drive. The buffers start at their ports. Each port's own net is marked do not touch, so that repair
+# keeps its buffer: unmarked, the placer's repair took out about a hundred of them, and a buffer marked itself stops
+# the placer's repair (RSZ-3006) and is skipped by global_connect (ODB-0383).
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_ports {core_clk disp_clk apb_clk}
 proc bare_ports {} {
@@ -47,8 +48,13 @@ foreach port [bare_ports] {
         -net_name port_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 global_connect
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$port getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
 set port_buffers [get_cells port_buffer*]
-set_dont_touch $port_buffers
 set left [bare_ports]
 if {[llength $left]} {
     utl::error FLW 44 "Ports still without a buffer: [lmap port $left {$port getName}]"
