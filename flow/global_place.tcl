@@ -50,7 +50,7 @@ foreach port [bare_ports] {
 global_connect
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
-    if {$net ne "NULL" && [$port getName] ni $clock_ports} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$port getName] ni $clock_ports} {
         $net setDoNotTouch 1
     }
 }
