@@ -39,7 +39,9 @@ Port timing
 -----------
 
 Each interface's budget holds outside the block in both directions and counts from the mean clock arrival at the block's
-port registers. Ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+port registers. Ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Every port except the three
+clocks meets one buffer inside the block (``BUFx2_ASAP7_75t_R`` or a size that repair chose), so an input presents a
+single buffer input and an output is driven by a buffer.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +74,7 @@ while both resets are low.
 Power
 -----
 
-The block's supply pins are the M9 straps of VDD and VSS, at a pitch of 21.6 um over the whole core. The SoC grid feeds them
+The block's supply pins are the M9 straps of VDD and VSS, at a pitch of 10.8 um over the whole core. The SoC grid feeds them
 from above. The grid is sized for the block's own static drop to stay within 2% of the supply, with the macros taken at
 4 mW for each 256x64 and 2.5 mW for each 256x32. The drop has not been measured on the routed block yet. The SoC's share of
 the drop comes on top of the block's.

@@ -438,9 +438,9 @@ the 450 ps budget. The middle segment, about 124 um, has the whole period.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the rows. Straps run on M5 and M6 at 5.4 um, M7 at 10.8 um and M8 and M9 at 21.6 um, and the M9 straps
+M1 and M2 rails follow the rows. Straps run on M5 and M6 at 5.4 um and on M7, M8 and M9 at 10.8 um, and the M9 straps
 are the block's supply pins. M5 straps at 2.7 um over each macro join its M4 supply bars to the core grid. The grid is sized
-for about 130 mW in 0.038 mm2 against the 2% static drop limit, with each 256x64 macro at 4 mW and each 256x32 at 2.5 mW
+for about 170 mW in 0.038 mm2 against the 2% static drop limit, with each 256x64 macro at 4 mW and each 256x32 at 2.5 mW
 (74 mW of macros).
 
 Signals route on M1 to M7. M8 and M9 carry power only.

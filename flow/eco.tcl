@@ -1,12 +1,26 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 5_3_hold
+load_timing
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_hold.spef
+}
+read_tree_sdc
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_hold.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # TIE NET
 # The stitching used to leave the tie-low net under the name of a scan_out port, which then meant the port in the
 # netlist. The tie cell and its loads keep their net under a name of their own, and the port's net takes its name.
-# Only names change, so no wire moves. A database stitched by the current script has no such net.
+# Only names change. A database stitched by the current script has no such net.
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {![string match scan_out* $name]} continue
@@ -17,6 +31,101 @@ foreach port [$block getBTerms] {
     $tied rename scan_tie_low_$chain
     $port_net rename $name
     utl::info FLW 100 "Net $name of [$tied getITermCount] tie loads renamed scan_tie_low_$chain"
+}
+
+# Each net's pins and their cells' places, to find the nets that the edits below touch.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set unchanged [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set unchanged [$inst getName] [[$inst getMaster] getName]
+    }
+}
+set before [net_signatures]
+
+global_route -start_incremental
+
+# OUTPUT PORT BUFFERS
+# A port buffer inserted on an output's net drove the logic that reads the output inside the block as well, and that
+# net is kept from repair: apb_pready's buffer drove 64 loads at 385 ps against the 320 ps limit (run 011). Those loads
+# move to the buffer's input net, so the buffer drives its port alone and repair can buffer the inner net.
+set moved 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set inner [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $inner
+        incr moved
+    }
+}
+utl::info FLW 101 "$moved loads moved from output port buffers to their input nets"
+
+# SLEW, CAPACITANCE AND HOLD
+repair_design -verbose
+report_check_types -max_slew -max_capacitance -violators
+set hold [sta::worst_slack_cmd min]
+utl::info FLW 103 "Worst hold slack after the edits [format %.1f [sta::time_sta_ui $hold]] ps"
+if {$hold < 0} {
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+}
+
+# PLACEMENT
+# Cells that kept their place and size are locked, so that only the new and resized ones move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# CHANGED NETS
+# A net whose pins changed or whose cells moved loses its wires, and the router draws it again.
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+utl::info FLW 104 "$changed nets to route again"
+
+global_connect
+global_route -end_incremental
+
+# DETAILED ROUTE
+if {$changed > 0} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    detailed_route -output_drc $build/reports/5_4_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    utl::info FLW 105 "[drt::detailed_route_num_drvs] routing violations after the ECO"
 }
 
 save_stage 5_4_eco
