@@ -70,12 +70,14 @@ foreach port [$block getBTerms] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set inner [[[$driver getInst] findITerm A] getNet]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         $iterm disconnect
         $iterm connect $inner
         incr moved
     }
+    $net setDoNotTouch 1
 }
 utl::info FLW 101 "$moved loads moved from output port buffers to their input nets"
 
