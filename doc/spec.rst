@@ -101,7 +101,7 @@ Architecture
      - Job
    * - APB register file
      - ``fex_apb_regs``
-     - ``apb_clk``; the frame count, latency and settle counter gated
+     - ``apb_clk``; the frame count and latency gated
      - registers, the APB half of the crossings, interrupt
    * - Frame control
      - ``fex_frame_ctrl``

@@ -98,7 +98,7 @@ module fex_apb_regs (
     assign busy_rise = busy_sync & ~busy_seen_q & ~crossing_rst;
 
     // READY SETTLE COUNTER
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge apb_clk) begin
         if (crossing_rst) begin
             settle_q <= 2'd0;
         end else if (!ready) begin
@@ -155,8 +155,9 @@ module fex_apb_regs (
     assign done_clear = write_commit && (word == IRQ_STATUS) && apb_pwdata[0];
 
     // CONTROL AND SIZE
-    // Registers that APB inputs write run on the free apb_clk, so that their clock arrives with the other port
-    // registers'. Only the frame count and latency, which the core's completion alone changes, stay on the gated clock.
+    // Registers that reach an APB port, through the write data or the error response, run on the free apb_clk, so that
+    // their clock arrives with the other port registers'. Only the frame count and latency, which the core's completion
+    // alone changes, stay on the gated clock.
     always_ff @(posedge apb_clk) begin
         if (apb_rst) begin
             irq_enable_q <= 1'b0;
@@ -227,7 +228,7 @@ module fex_apb_regs (
 
     // CLOCK ENABLE
     // The crossing reset includes the APB reset, so it alone holds the gate open for every reset.
-    assign clock_enable = apb_psel | done_event | busy_rise | ~ready | crossing_rst;
+    assign clock_enable = done_event | crossing_rst;
 
     // OUTPUTS
     assign apb_prdata = prdata_q;
