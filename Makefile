@@ -15,9 +15,6 @@ include tests/reset_x/reset_x.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-# The ECO stage repairs on the routed stage's extracted wires.
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_hold.spef
-
 # CHECKS RUN ON EVERY LANDING
 ci: test
 

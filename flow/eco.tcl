@@ -61,7 +61,8 @@ global_route -start_incremental
 # OUTPUT PORT BUFFERS
 # A port buffer inserted on an output's net drove the logic that reads the output inside the block as well, and that
 # net is kept from repair: apb_pready's buffer drove 64 loads at 385 ps against the 320 ps limit (run 011). Those loads
-# move to the buffer's input net, so the buffer drives its port alone and repair can buffer the inner net.
+# move to the buffer's input net, so the buffer drives its port alone and repair can buffer the inner net. The current
+# placement stage does the same, so on its databases nothing moves here.
 set moved 0
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "OUTPUT"} continue

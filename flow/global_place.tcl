@@ -47,6 +47,23 @@ foreach port [bare_ports] {
     insert_buffer -net [[$port getNet] getName] -buffer_cell $port_buffer -buffer_name port_buffer \
         -net_name port_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# insert_buffer leaves an output's inner loads on the buffer's output with the port. They move to its input net, so
+# that the buffer drives the port alone.
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match port_buffer* [[$driver getInst] getName]]} continue
+    set inner [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    }
+}
+
 global_connect
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
