@@ -9,6 +9,7 @@ foreach iterm [$out getITerms] {
     }
 }
 set port [$block findBTerm {scan_out[15]}]
+[$port getNet] setDoNotTouch 0
 $port disconnect
 $port connect $out
 write_db $::env(CASE_OUTPUT)
