@@ -13,3 +13,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 007_routing hold repair on extracted wires,final,27.0,0.0,4.4,0,0,8765,61615,
 009_eco extracted 5_3 database,hold repair,27.0,,4.4,0,,,,
 010_second_signoff,sign-off,27.0,0.0,4.4,0,0,8765,61615,
+011_clean_signoff placement,detailed placement,66.3,0.0,,,,7854,53095,db03469
+011_clean_signoff global route,global route,3.9,0.0,15.0,0,,,,db03469
+011_clean_signoff,sign-off,34.0,0.0,7.2,0,0,8648,61626,db03469
+012_output_buffer_eco first attempt,sign-off,34.4,0.0,8.2,0,0,8648,61629,c47f1b1
