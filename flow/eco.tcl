@@ -82,8 +82,15 @@ foreach port [$block getBTerms] {
 utl::info FLW 101 "$moved loads moved from output port buffers to their input nets"
 
 # SLEW, CAPACITANCE AND HOLD
-repair_design -verbose
+# The extracted wires of a net whose loads moved are stale: a scan-chain end's flop that took over a 120 um net read
+# 338 ps at sign-off after this repair passed it (run 012). Slew is therefore repaired on placement estimates, and
+# hold is judged on the extracted wires again.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -verbose
 report_check_types -max_slew -max_capacitance -violators
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_hold.spef
+}
 set hold [sta::worst_slack_cmd min]
 utl::info FLW 103 "Worst hold slack after the edits [format %.1f [sta::time_sta_ui $hold]] ps"
 if {$hold < 0} {
