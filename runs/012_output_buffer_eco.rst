@@ -15,7 +15,7 @@ reads its own output to hold it, and ``apb_pready`` with 64, which run 011 found
 First attempt
 -------------
 
-Commit c47f1b1. The ECO repaired slew on the extracted wires of run 011, then routed the 210 changed nets in about 15
+Commit c47f1b1, on the same routed database. The ECO repaired slew on the extracted wires of run 011, then routed the 210 changed nets in about 15
 minutes with no violation left. Sign-off with ``--record`` on the result::
 
     SIGNOFF FAIL desna_fex (not signed off): 25 passed; failed: ir, clocks, electrical, record
@@ -46,21 +46,35 @@ The ECO now repairs slew on placement estimates, with a 10 ps margin, and judges
    * - Setup slack, worst (SS)
      - +34.0 ps
      - +34.4 ps
-     - SECOND_SETUP
+     - +34.4 ps
    * - Hold slack, worst (FF)
      - +7.2 ps
      - +8.2 ps
-     - SECOND_HOLD
+     - +8.2 ps
    * - Pins over the slew limit at SS
      - 86
      - 3
-     - SECOND_SLEW
+     - 0
    * - Cells
      - 61,626
      - 61,629
-     - SECOND_CELLS
+     - 61,632
 
-SECOND_VERDICT
+The second attempt (commit d56ea9d) routed 214 nets with no violation left. Sign-off with ``--record`` on the result,
+which wrote the runs/signoff.csv that is committed::
+
+    SIGNOFF PASS desna_fex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static drop stayed at 0.88% and port-register skew at 32.6 ps. ``record`` is not applicable in a run that writes the
+figures, and it compares them from the next run on.
+
+The project's own clock report still fails on this layout, since the READY settle counter sits behind the APB gate
+(record 011). Its RTL fix came after this layout was built, so ``make signoff`` has not yet passed as a whole. The
+own checks on this layout::
+
+    scan_shift: PASS, 16 chains, 10005 flops, from build/flow/6_final.odb
+    cell_report: PASS, 61632 cells, SLVT 0.0%, utilization 56.4%, 0 banned cells
+    clock_report: FAIL (3), 6 sessions, worst skew 82.7 ps
 
 The placement stage now gives output buffers their port alone, so a fresh build has nothing for this ECO to move. That
 placement was tried through detailed placement only (no output buffer with an inner load, setup slack +90.3 ps).

@@ -17,3 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 011_clean_signoff global route,global route,3.9,0.0,15.0,0,,,,db03469
 011_clean_signoff,sign-off,34.0,0.0,7.2,0,0,8648,61626,db03469
 012_output_buffer_eco first attempt,sign-off,34.4,0.0,8.2,0,0,8648,61629,c47f1b1
+012_output_buffer_eco second attempt,sign-off,34.4,0.0,8.2,0,0,8649,61632,d56ea9d
