@@ -79,8 +79,8 @@ place: $(FLOW_BUILD)/3_3_detail.odb $(FLOW_BUILD)/reports/3_place.txt $(FLOW_BUI
 cts: $(FLOW_BUILD)/4_2_cts_repair.odb
 route: $(FLOW_BUILD)/5_3_hold.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
-final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/6_final.png $(FLOW_BUILD)/reports/6_timing_func.txt \
-	$(FLOW_BUILD)/reports/6_timing_shift.txt
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/6_final.png $(FLOW_BUILD)/reports/6_final_units.png \
+	$(FLOW_BUILD)/reports/6_timing_func.txt $(FLOW_BUILD)/reports/6_timing_shift.txt
 
 $(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/flow.mk $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -148,6 +148,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py
 
 $(FLOW_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final.gds scripts/layout_image.py
 	python3 scripts/layout_image.py $< $@ --layers $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# The final placement with each unit in its own colour, which the routed picture hides.
+$(FLOW_BUILD)/reports/6_final_units.png: $(FLOW_BUILD)/6_final.odb scripts/placement_image.py
+	openroad -python -no_init scripts/placement_image.py $< $@ > /dev/null
 
 # Extraction runs in a session of its own, since it drops the router's patches from the database in memory.
 $(FLOW_BUILD)/%.spef: export EXTRACT_STAGE = $*

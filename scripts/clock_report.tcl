@@ -48,12 +48,6 @@ foreach sdc $::env(CHECK_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift the enable is freed here. The clock
-# path through the gate is the same cell arc either way, so the arrivals are those of shift mode.
-if {$::env(CHECK_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # PARASITICS
 # A routed database is extracted, and one that is only placed gets the placement estimate.
 set block [ord::get_db_block]
@@ -86,10 +80,11 @@ proc walk_tree {port} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         return $tree
     }
-    set queue [list [list [$bterm getNet] 0 0]]
+    # Each queue entry holds the net, the clock gate above it (empty where none) and the inversion so far.
+    set queue [list [list [$bterm getNet] {} 0]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item net gated inverted
+        lassign $item net gate inverted
         set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -106,8 +101,8 @@ proc walk_tree {port} {
                 }
             } elseif {[string match SDF* $master] && $pin eq "CLK"} {
                 dict lappend tree sinks $name
-                if {$gated} {
-                    dict set tree gated $name 1
+                if {$gate ne ""} {
+                    dict set tree gated $name $gate
                 }
                 if {$inverted} {
                     dict set tree inverted $name 1
@@ -117,7 +112,7 @@ proc walk_tree {port} {
                 foreach term [$inst getITerms] {
                     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
                         dict lappend tree pins $name/[[$term getMTerm] getName]
-                        lappend queue [list [$term getNet] [expr {$gated || $kind eq "ICG"}] \
+                        lappend queue [list [$term getNet] [expr {$kind eq "ICG" ? $name : $gate}] \
                             [expr {$inverted ^ ($kind in {INV CKINV})}]]
                     }
                 }
@@ -268,6 +263,21 @@ foreach clock [all_clocks] {
         puts $output [format "macros %s min %.1f max %.1f" $name [lindex $macro_lates 0] [lindex $macro_lates end]]
     }
 
+    # Where the skew comes from: the late arrival over the flops of each branch, one branch for each clock gate and
+    # one for the flops that no gate is above. The gate's own clock pin is the branch's root.
+    set branches [dict create]
+    foreach sink $sinks {
+        if {![dict exists $middles $sink]} continue
+        set gate [expr {[dict exists $tree gated $sink] ? [dict get $tree gated $sink] : "ungated"}]
+        dict lappend branches $gate [lindex [latency [get_pins $sink/CLK]] 1]
+    }
+    foreach gate [lsort [dict keys $branches]] {
+        set values [lsort -real [dict get $branches $gate]]
+        set root [expr {$gate eq "ungated" ? "-" : [format %.1f [lindex [latency [get_pins $gate/CLK]] 1]]}]
+        puts $output [format "branch %s %s root %s sinks %d min %.1f max %.1f spread %.1f" $name $gate $root \
+            [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+
     # Port registers against the clock's mean arrival, from the middle of early and late.
     set offsets {}
     set gated {}
@@ -315,6 +325,26 @@ foreach clock [all_clocks] {
         $worst $worst_pin [expr {$limit eq "" ? "none" : $limit}] [llength $over]]
     foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
         puts $output [format "slew_over %s %.1f %s" $name {*}$item]
+    }
+}
+
+# SCAN ENABLE
+# In shift, scan_en is timed against each clock it reaches: the worst setup and hold slack at that clock's registers
+# and clock gates.
+if {$::env(CHECK_MODE) eq "shift"} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set line "scan_enable $name"
+        foreach side {max min} word {setup hold} {
+            set path [find_timing_paths -from [get_ports scan_en] -to $clock -path_delay $side -group_path_count 1]
+            if {![llength $path]} {
+                append line " $word none -"
+            } else {
+                set end [get_full_name [get_property [lindex $path 0] endpoint]]
+                append line [format " %s %.1f %s" $word [get_property [lindex $path 0] slack] $end]
+            }
+        }
+        puts $output $line
     }
 }
 
