@@ -14,6 +14,8 @@ include model/model.mk
 include tests/reset_x/reset_x.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/kit.mk
+include eco/eco.mk
 
 # CHECKS RUN ON EVERY LANDING
 ci: test
