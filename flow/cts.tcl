@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# Branch points are not moved off the macros. Moved, the lane trees' points over the upper macro row all gathered in the
+# channel at x = 89 um and reached the lane flops in the other channels by long wires, which set 82.7 ps of skew at SS.
+# Left in place, the legaliser puts each buffer at the nearest free site, and the skew at placement falls from 60.8 to
+# 47.3 ps.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable \
-    -repair_clock_nets -dont_use_dummy_load
+    -no_obstruction_aware -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
