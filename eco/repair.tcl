@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_eco_stage 1_replace
+set block [ord::get_db_block]
+
+# TIMING AT THE UPDATED CAPACITANCE
+load_eco_timing $eco_build/1_replace.spef
+check_constrained
+set summary [open $eco_build/reports/2_repair.txt w]
+puts $summary [timing_summary "frozen wires, updated kit"]
+report_check_types -max_slew -max_capacitance -violators
+
+# REPAIR
+# Slew and capacitance first, then setup at SS and hold at FF. The extracted wires stand for the routed nets, and
+# new nets are estimated. Nets that the replacement touched are marked again for the incremental global route, by
+# reconnecting one of their pins, since that route only sees the changes of its own session.
+remove_fillers
+set unchanged [placed_masters]
+set before [net_signatures]
+global_route -start_incremental
+
+set file [open $eco_build/1_replace.nets]
+set replaced [split [string trim [read $file]] "\n"]
+close $file
+foreach name $replaced {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 230 "Net $name of the replacement is missing"
+    }
+    set mark [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $mark
+}
+
+repair_design -verbose
+puts $summary [timing_summary "after slew repair"]
+repair_timing -setup -repair_tns 100 -verbose
+puts $summary [timing_summary "after setup repair"]
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+puts $summary [timing_summary "after hold repair"]
+
+# PLACEMENT
+# Macros are FIRM and the other unchanged cells locked, so only new and resized cells move.
+legalize_changed $unchanged
+puts $summary [timing_summary "after legalisation"]
+close $summary
+
+# CHANGED NETS
+# A net whose pins changed or whose cells moved loses its wires, and the router draws it again.
+set changed [lsort -unique [concat $replaced [changed_nets $before [net_signatures]]]]
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set file [open $eco_build/2_repair.nets w]
+puts $file [join $changed "\n"]
+close $file
+utl::info FLW 231 "[llength $changed] nets to route again"
+
+global_connect
+global_route -end_incremental -congestion_report_file $eco_build/reports/2_repair_congestion.rpt
+
+save_eco_stage 2_repair
