@@ -76,6 +76,7 @@ eco-signoff:
 # The same views as the frozen database's, from the updated kit's Liberty and the ECO's own parasitics.
 eco-views: $(addprefix $(ECO_VIEWS_DIR)/desna_fex,.gds .lef .pins .v .spef .func.sdc .shift.sdc _SS.lib _TT.lib _FF.lib)
 	$(PYTHON) eco/compare_lef.py $(VIEWS_DIR)/desna_fex.lef $(ECO_VIEWS_DIR)/desna_fex.lef
+	cmp $(VIEWS_DIR)/desna_fex.pins $(ECO_VIEWS_DIR)/desna_fex.pins
 
 $(ECO_VIEWS_DIR)/desna_fex.gds: $(ECO_BUILD)/6_final.gds
 	mkdir -p $(ECO_VIEWS_DIR)

@@ -1,0 +1,2 @@
+# expect: pin apb_clk is missing
+/^  PIN apb_clk$/,/^  END apb_clk$/d
