@@ -28,8 +28,8 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 # gates (clock_gating_integrated_cell, a latch and an AND in a statetable) are level-sensitive, so they stay.
 FLOP_GROUP = re.compile(r"\n\s*(ff|ff_bank)\s*\(")
 
-# The two-bit DFHV2X has a LEF and no Liberty in the kit, so it is taken as a flop from its pins (CLK, D0, D1, QN0,
-# QN1) by name.
+# The two-bit DFHV2X has a LEF and no Liberty in the kit. Its pins (CLK, D0, D1, QN0, QN1) make it a flip-flop, so
+# it is banned by name.
 LEF_ONLY_FLOPS = ("DFHV2Xx1", "DFHV2Xx2", "DFHV2Xx3", "DFHV2Xx4")
 
 # set_wire_rc carries no layer. Signals route on M2 to M7 and clocks on M4 to M7, so each line gets the ratio of the
@@ -57,15 +57,15 @@ def digest(data):
     return hashlib.sha256(data).hexdigest()
 
 
-BLANK_LINES = re.compile(r"([ \t]*\n)*")
-
-
 def read_bytes(path):
     with open(path, "rb") as stream:
         return stream.read()
 
 
 # LIBERTY
+BLANK_LINES = re.compile(r"([ \t]*\n)*")
+
+
 def read_liberty(path):
     data = read_bytes(path)
     if path.endswith(".gz"):
@@ -82,8 +82,6 @@ def write_liberty(text, compressed):
 
 
 LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|[{}]|\bcell\s*\(\s*"?([^\s")]+)"?\s*\)', re.S)
-
-
 CELL_LINE = re.compile(r'^[ \t]*cell\s*\(\s*"?([^\s")]+)', re.M)
 
 
@@ -101,8 +99,7 @@ def liberty_cells(text):
         elif token == "}":
             depth -= 1
             if pending and pending[2] and depth == 1:
-                end = BLANK_LINES.match(text, text.find("\n", match.end()) + 1).end()
-                cells.append((pending[0], pending[1], end))
+                cells.append((pending[0], pending[1], line_end(text, match.end())))
                 pending = None
             if depth < 0:
                 raise KitError("unbalanced braces")
@@ -114,6 +111,12 @@ def liberty_cells(text):
     if depth != 0 or pending:
         raise KitError("unbalanced braces")
     return cells
+
+
+def line_end(text, position):
+    """The character after the line that holds position and after any blank lines below it."""
+    newline = text.find("\n", position)
+    return len(text) if newline < 0 else BLANK_LINES.match(text, newline + 1).end()
 
 
 def remove_spans(text, spans):
@@ -138,8 +141,7 @@ def lef_macros(text):
         closing = re.compile(r"^END %s[ \t]*\n" % re.escape(name), re.M).search(text, match.end())
         if not closing:
             raise KitError("MACRO %s has no END" % name)
-        end = BLANK_LINES.match(text, closing.end()).end()
-        macros.append((name, match.start(), end))
+        macros.append((name, match.start(), line_end(text, closing.end() - 1)))
     return macros
 
 
@@ -166,8 +168,9 @@ def gds_name(record):
     return record[4:].rstrip(b"\0").decode("ascii")
 
 
+# Banned structures are cut out of the record stream. Reading and writing the library with KLayout would rewrite the
+# dates and records of every cell kept.
 def filter_gds(data, banned):
-    """Drops the BGNSTR to ENDSTR records of banned structures and keeps every other record byte for byte."""
     output = []
     structure = []
     removed = []

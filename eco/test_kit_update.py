@@ -1,7 +1,6 @@
 import argparse
 import collections
 import gzip
-import hashlib
 import os
 import re
 import shutil
@@ -56,7 +55,10 @@ def tree(root):
         for name in files:
             path = os.path.join(folder, name)
             relative = os.path.relpath(path, root)
-            entries[relative] = ("link", os.readlink(path)) if os.path.islink(path) else ("file", None)
+            if os.path.islink(path):
+                entries[relative] = ("link", os.readlink(path))
+            else:
+                entries[relative] = ("file", oct(os.stat(path).st_mode & 0o777))
     return entries
 
 
@@ -88,10 +90,12 @@ def lef_tail(text):
     return found[-1].start() if found else len(text)
 
 
-def compare_segments(relative, installed, copy, kind, banned):
-    opener, closer = (LIBERTY_CELL, liberty_tail) if kind == "liberty" else (LEF_MACRO, lef_tail)
-    head, cells, tail = segments(installed, opener, closer)
-    new_head, new_cells, new_tail = segments(copy, opener, closer)
+SPLITTERS = {"liberty": (LIBERTY_CELL, liberty_tail), "lef": (LEF_MACRO, lef_tail)}
+
+
+def compare_segments(relative, installed, copy, kind):
+    head, cells, tail = segments(installed, *SPLITTERS[kind])
+    new_head, new_cells, new_tail = segments(copy, *SPLITTERS[kind])
     if head != new_head:
         fail("%s: text before the first cell changed" % relative)
     if tail != new_tail:
@@ -114,14 +118,12 @@ def compare_segments(relative, installed, copy, kind, banned):
 def check_cells(relative, installed_path, copy_path, kind, banned, removed):
     installed = text_of(installed_path)
     if read_bytes(installed_path) == read_bytes(copy_path):
-        names = [name for name, _ in segments(installed, *(
-            (LIBERTY_CELL, liberty_tail) if kind == "liberty" else (LEF_MACRO, lef_tail)))[1]]
+        names = [name for name, _ in segments(installed, *SPLITTERS[kind])[1]]
         gone = []
     else:
         copy = text_of(copy_path)
-        gone = compare_segments(relative, installed, copy, kind, banned)
-        names = [name for name, _ in segments(copy, *(
-            (LIBERTY_CELL, liberty_tail) if kind == "liberty" else (LEF_MACRO, lef_tail)))[1]]
+        gone = compare_segments(relative, installed, copy, kind)
+        names = [name for name, _ in segments(copy, *SPLITTERS[kind])[1]]
         if copy_path.endswith(".gz"):
             header = read_bytes(copy_path)[:10]
             if struct.unpack("<I", header[4:8])[0] != 0:

@@ -1,4 +1,4 @@
-from bad_copy import read_text, restore, rules_rows, write_text
+from bad_copy import read_text, rules_rows, write_text
 
 # Every table of Metal 5 keeps its installed capacitance.
 EXPECT = "M5 coupling has"
