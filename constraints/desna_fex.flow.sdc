@@ -1,13 +1,12 @@
 source [file join [file dirname [info script]] desna_fex.func.sdc]
 
 # FLOW MODE
-# The flow leaves scan_en free, so that shift paths behind the clock gates are timed and get hold repair. Functional
-# sign-off holds it at 0; shift sign-off leaves it free and times it.
+# The flow leaves scan_en free, so that shift paths behind the clock gates are timed and get hold repair. Sign-off holds
+# it at 0 in func and at 1 in shift.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en changes only in test, where every clock runs at 10 ns, so its paths get ten core cycles here. The shift
-# mode's SDC is the basis: it times scan_en at the 10 ns period with 4 ns outside, against each clock it reaches, to
-# every SE pin and clock gate test enable, and sign-off reports its setup and hold there.
+# scan_en changes only in test, where every clock runs at 10 ns, so its paths get ten core cycles here. No sign-off mode
+# times the enable itself, because both hold it by case analysis, so these cycles are the only bound on its tree.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
 # The bound between core_clk and apb_clk would take precedence over those cycles on the way to the APB registers, so

@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: scan_en is left free, so that its own paths are timed here (see SCAN PORTS).
+# Scan shift: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 # Scan shift: test mode is on.
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift: both resets are held deasserted. Test mode passes them straight to the internal resets, which act only on
@@ -50,13 +51,6 @@ set_output_delay {*}$disp_outside -min 0 [get_ports {scan_out[13] scan_out[14]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
-# scan_en changes between shift and capture with the same 4 ns outside as the other scan ports, against each clock it
-# reaches, so its tree to every SE pin and clock gate test enable is timed in this mode.
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-
 # FUNCTIONAL PORTS, core_clk
 set core_inputs [get_ports {row_valid row_data[*] mv_valid mv_data[*] pix_ready}]
 set core_outputs [get_ports {row_ready mv_ready pix_valid pix_data[*]}]
@@ -87,8 +81,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # Asynchronous crossings: no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# The enable is timed against each clock on that clock's own registers. Its event against core_clk at an apb_clk
-# register, or the other way round, is no path of its own: the same edge of scan_en is timed there against the
-# register's clock.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -6,8 +6,11 @@ past the latest render (the current frame) from that frame, the render before it
 of one vector per 8x8 block. It repairs the motion field, samples both frames along the repaired vectors with bilinear
 filters and blends the two samples by how well the vectors agree. The SoC has two copies, one for each eye.
 
-The block is one flat ASAP7 design, ``desna_fex``, at a 1.0 GHz core clock, with 20 fakeram macros and about 50,000 placed
-instances. What is seen at the ports and registers is given in the interface document. This document gives the function
+The block is one flat ASAP7 design, ``desna_fex``, at a 1.0 GHz core clock, with 20 fakeram macros and about 62,000 placed
+instances. The first plan said about 50,000. Synthesis gives 52,217 cells (record 013) and the signed-off layout of record 012 holds
+61,632, so the planned size is the measured one. ``LANES`` sets the size, and 2 is the only value in the accepted range of
+1 to 2 that meets 1.6 pixels per cycle, because each lane adds 0.8. What is seen at the ports and registers is given in the
+interface document. This document gives the function
 bit-exactly, the architecture and the floorplan and clocking.
 
 Function

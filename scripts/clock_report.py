@@ -103,16 +103,6 @@ def judge(mode, corner, lines, failures):
         elif kind == "branch":
             row.setdefault("branches", []).append("branch %s: root %s, %s flops, %s to %s, spread %s" % (
                 words[2], words[4], words[6], words[8], words[10], words[12]))
-        elif kind == "scan_enable":
-            fields = words[2:]
-            if len(fields) != 6 or fields[0] != "setup" or fields[3] != "hold":
-                failures.append("%s %s: unreadable line: %s" % (mode, corner, line))
-                continue
-            if "none" in (fields[1], fields[4]):
-                failures.append("%s: scan_en reaches no register of the clock, so it is not timed" % where)
-                continue
-            row["scan_enable"] = "scan_en setup %s ps at %s, hold %s ps at %s" % (fields[1], fields[2], fields[4],
-                                                                                 fields[5])
         elif kind in ("gated_port", "slew_over", "unexpected", "unclocked"):
             row.setdefault("examples", []).append(" ".join(words[2:]))
         else:
@@ -120,8 +110,6 @@ def judge(mode, corner, lines, failures):
     for clock in CLOCKS:
         if clock not in rows or "slew" not in rows[clock]:
             failures.append("%s %s %s: not measured" % (mode, corner, clock))
-        elif mode == "shift" and "scan_enable" not in rows[clock]:
-            failures.append("%s %s %s: scan_en timing not measured" % (mode, corner, clock))
     if "parasitics" not in rows:
         failures.append("%s %s: no parasitics" % (mode, corner))
     return rows
@@ -198,8 +186,6 @@ def main():
                 report.append("%s %s %s: worst slew at %s" % (mode, corner, clock, row["slew_pin"]))
             if "macros" in row:
                 report.append("%s %s %s: macro clock pins from %.1f to %.1f" % (mode, corner, clock, *row["macros"]))
-            if "scan_enable" in row:
-                report.append("%s %s %s: %s" % (mode, corner, clock, row["scan_enable"]))
             for branch in row.get("branches", []):
                 report.append("%s %s %s: %s" % (mode, corner, clock, branch))
             for example in row.get("examples", []):

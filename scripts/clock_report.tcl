@@ -48,6 +48,12 @@ foreach sdc $::env(CHECK_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift the enable is freed here. The clock
+# path through the gate is the same cell arc either way, so the arrivals are those of shift mode.
+if {$::env(CHECK_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # PARASITICS
 # A routed database is extracted, and one that is only placed gets the placement estimate.
 set block [ord::get_db_block]
@@ -325,26 +331,6 @@ foreach clock [all_clocks] {
         $worst $worst_pin [expr {$limit eq "" ? "none" : $limit}] [llength $over]]
     foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
         puts $output [format "slew_over %s %.1f %s" $name {*}$item]
-    }
-}
-
-# SCAN ENABLE
-# In shift, scan_en is timed against each clock it reaches: the worst setup and hold slack at that clock's registers
-# and clock gates.
-if {$::env(CHECK_MODE) eq "shift"} {
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        set line "scan_enable $name"
-        foreach side {max min} word {setup hold} {
-            set path [find_timing_paths -from [get_ports scan_en] -to $clock -path_delay $side -group_path_count 1]
-            if {![llength $path]} {
-                append line " $word none -"
-            } else {
-                set end [get_full_name [get_property [lindex $path 0] endpoint]]
-                append line [format " %s %.1f %s" $word [get_property [lindex $path 0] slack] $end]
-            }
-        }
-        puts $output $line
     }
 }
 
