@@ -4,6 +4,8 @@ load_eco_stage 1_replace
 set block [ord::get_db_block]
 
 # TIMING AT THE UPDATED CAPACITANCE
+# Repair works on the extracted wires alone. Placement estimates laid under them stop repair_design with EST-0104, so
+# the nets that repair adds have no wire until they are routed and extracted.
 load_eco_timing $eco_build/1_replace.spef
 check_constrained
 set summary [open $eco_build/reports/2_repair.txt w]
@@ -11,9 +13,8 @@ puts $summary [timing_summary "frozen wires, updated kit"]
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF. The extracted wires stand for the routed nets, and
-# new nets are estimated. Nets that the replacement touched are marked again for the incremental global route, by
-# reconnecting one of their pins, since that route only sees the changes of its own session.
+# Slew and capacitance first, then setup at SS and hold at FF. Nets that the replacement touched are marked again for
+# the incremental global route by reconnecting one of their pins, since that route only sees its own session's edits.
 remove_fillers
 set unchanged [placed_masters]
 set before [net_signatures]
@@ -29,9 +30,10 @@ foreach name $replaced {
     }
     set mark [$net isDoNotTouch]
     $net setDoNotTouch 0
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    foreach iterm [lrange [$net getITerms] 0 0] {
+        $iterm disconnect
+        $iterm connect $net
+    }
     $net setDoNotTouch $mark
 }
 

@@ -21,10 +21,10 @@ proc save_eco_stage {name} {
 }
 
 # Repair keeps to the flow's cells and leaves SLVT out, so that the ECO adds nothing at the threshold that the
-# update restricts.
+# update restricts. The banned cells are missing from the updated Liberty.
 proc set_eco_dont_use {} {
     set_dont_use $::env(DONT_USE_CELLS)
-    set_dont_use {*_ASAP7_75t_SL XOR2xp5_* XNOR2xp5_* HAxp5_* FAx1_*}
+    set_dont_use *_ASAP7_75t_SL
 }
 
 proc load_eco_timing {spef} {
