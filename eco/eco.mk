@@ -24,8 +24,10 @@ endef
 
 .PHONY: eco eco-signoff eco-views eco-cases eco-replace-case eco-macros-cases eco-views-cases
 
-# The flow's own eco target names its routed-database stage (5_4_eco), which the frozen database already holds.
-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_timing_func.txt $(ECO_BUILD)/reports/6_timing_shift.txt
+# The flow's own eco target adds its routed-database stage (5_4_eco), which the frozen database is built from. In a
+# folder that holds the frozen database alone, name the ECO outputs instead, or make builds the flow again.
+ECO_OUTPUTS = $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_timing_func.txt $(ECO_BUILD)/reports/6_timing_shift.txt
+eco: $(ECO_OUTPUTS)
 
 $(ECO_BUILD)/1_replace.odb: $(FROZEN_DATABASE) eco/replace.tcl $(ECO_COMMON)
 	$(call eco_stage,1_replace,replace)
