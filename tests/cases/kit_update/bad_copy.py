@@ -18,6 +18,7 @@ def write_bytes(copy, relative, data):
     target = os.path.join(copy, relative)
     with open(target + ".bad", "wb") as stream:
         stream.write(data)
+    os.chmod(target + ".bad", os.stat(target).st_mode & 0o777)
     os.replace(target + ".bad", target)
 
 

@@ -1,6 +1,8 @@
 import os
 import struct
 
+from bad_copy import write_bytes
+
 # The structure of the allowed NAND2xp5 is dropped from the RVT cell GDS.
 EXPECT = "allowed cells removed: NAND2xp5_ASAP7_75t_R"
 
@@ -33,6 +35,4 @@ def damage(copy, installed):
             kept.append(raw)
     result = b"".join(kept)
     result += b"\0" * (-len(result) % 2048)
-    with open(path + ".bad", "wb") as stream:
-        stream.write(result)
-    os.replace(path + ".bad", path)
+    write_bytes(copy, GDS, result)
