@@ -450,6 +450,17 @@ def main():
     shutil.rmtree(staging, ignore_errors=True)
     os.makedirs(staging)
     removed = build(source, staging, banned)
+
+    # A file that comes out as before keeps its date, so that stages reading it are not run again.
+    if os.path.isdir(output):
+        for relative in walk(staging):
+            old = os.path.join(output, relative)
+            new = os.path.join(staging, relative)
+            if os.path.islink(new) or os.path.islink(old) or not os.path.isfile(old):
+                continue
+            if read_bytes(old) == read_bytes(new):
+                status = os.stat(old)
+                os.utime(new, ns=(status.st_atime_ns, status.st_mtime_ns))
     shutil.rmtree(output, ignore_errors=True)
     os.replace(staging, output)
 
