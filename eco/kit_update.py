@@ -247,6 +247,8 @@ def rules_layer_names(text, layers):
     names = {}
     for match in re.finditer(r"^Metal (\d+) \w+\s*\nWIDTH Table 1 entries:\s*([\d.]+)", text, re.M):
         number = int(match.group(1))
+        if not 1 <= number <= len(layers):
+            raise KitError("rules Metal %d has no routing layer in the tech LEF" % number)
         name, width = layers[number - 1]
         if width is None or decimal.Decimal(match.group(2)) != width:
             raise KitError("rules Metal %d width %s differs from %s width %s"
