@@ -11,9 +11,11 @@ ECO_CHECKS_BUILD ?= $(CHECKS_BUILD)/eco
 export ECO_BUILD KIT_DIR FROZEN_DATABASE
 
 ECO_COMMON = eco/setup.tcl eco/eco.mk $(FLOW_COMMON)
-ECO_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
-ECO_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# KLayout reads a relative LEF path from the DEF's folder, so the kit's files are named by their full paths.
+ECO_KIT = $(abspath $(KIT_DIR))
+ECO_LEFS = $(ECO_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ECO_KIT)/lef/fakeram_256x64.lef $(ECO_KIT)/lef/fakeram7_256x32.lef
+ECO_GDS = $(foreach vt,L R SL,$(ECO_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # A stage runs one script of eco/ with its console in a file of its own; a third argument sets the thread count.
 define eco_stage
@@ -48,7 +50,7 @@ $(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.odb eco/extract.tcl $(KIT_DIR)/rcx_patterns.
 	$(call eco_stage,$*_extract,extract)
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/stream_gds.py
-	python3 scripts/stream_gds.py --def $(ECO_BUILD)/6_final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	python3 scripts/stream_gds.py --def $(ECO_BUILD)/6_final.def --tech $(ECO_KIT)/KLayout/asap7.lyt \
 		--lef $(ECO_LEFS) --gds $(ECO_GDS) --top desna_fex --allow-empty 'fakeram' --output $@ \
 		> $(ECO_BUILD)/logs/6_gds.log || { cat $(ECO_BUILD)/logs/6_gds.log; false; }
 
