@@ -32,7 +32,8 @@ gds = ["build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds", "build/kit/asap7/gds/
        "build/kit/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
 
 # FROZEN DATABASE
-# The replacement only swapped masters, so the logic is kept as well as the pins and outline.
+# The frozen database holds no full or half adder, so the replacement at most swaps masters and the logic is kept. An
+# adder rebuilt from other cells would be named under except, with its reason.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
