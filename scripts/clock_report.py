@@ -33,12 +33,12 @@ def parse_modes(config, entries):
     return modes
 
 
-def run_session(database, mode, sdc_files, corner, build, timeout):
+def run_session(database, mode, sdc_files, corner, build, timeout, scan_enable):
     output = build / ("%s_%s.txt" % (mode, corner))
     log = build / ("%s_%s.log" % (mode, corner))
     output.unlink(missing_ok=True)
     environment = dict(os.environ, CHECK_DATABASE=str(database), CHECK_MODE=mode, CHECK_CORNER=corner,
-                       CHECK_SDC=" ".join(sdc_files), CHECK_OUTPUT=str(output))
+                       CHECK_SDC=" ".join(sdc_files), CHECK_OUTPUT=str(output), CHECK_SCAN_ENABLE=scan_enable)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     try:
         with open(log, "w") as file:
@@ -103,6 +103,18 @@ def judge(mode, corner, lines, failures):
         elif kind == "branch":
             row.setdefault("branches", []).append("branch %s: root %s, %s flops, %s to %s, spread %s" % (
                 words[2], words[4], words[6], words[8], words[10], words[12]))
+        elif kind == "scan_enable":
+            fields = words[2:]
+            if len(fields) != 6 or fields[0] != "setup" or fields[3] != "hold":
+                failures.append("%s %s: unreadable line: %s" % (mode, corner, line))
+                continue
+            if "none" in (fields[1], fields[4]):
+                failures.append("%s: scan_en reaches no register of the clock, so it is not timed" % where)
+                continue
+            row["scan_enable"] = (float(fields[1]), fields[2], float(fields[4]), fields[5])
+            for side, slack, endpoint in (("setup", fields[1], fields[2]), ("hold", fields[4], fields[5])):
+                if float(slack) < 0:
+                    failures.append("%s: scan_en %s slack %s ps at %s" % (where, side, slack, endpoint))
         elif kind in ("gated_port", "slew_over", "unexpected", "unclocked"):
             row.setdefault("examples", []).append(" ".join(words[2:]))
         else:
@@ -110,6 +122,8 @@ def judge(mode, corner, lines, failures):
     for clock in CLOCKS:
         if clock not in rows or "slew" not in rows[clock]:
             failures.append("%s %s %s: not measured" % (mode, corner, clock))
+        elif mode == "shift" and "scan_enable" not in rows[clock]:
+            failures.append("%s %s %s: scan_en not timed" % (mode, corner, clock))
     if "parasitics" not in rows:
         failures.append("%s %s: no parasitics" % (mode, corner))
     return rows
@@ -124,6 +138,8 @@ def main():
     parser.add_argument("--report", default="build/checks/clocks.txt")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--scan-enable", default="scripts/scan_enable.sdc",
+                        help="constraints that time scan_en in shift")
     arguments = parser.parse_args()
 
     failures = []
@@ -131,6 +147,9 @@ def main():
     modes = parse_modes(arguments.config, arguments.mode)
     if not database.exists():
         print("clock_report: FAIL: missing database %s" % database)
+        sys.exit(1)
+    if "shift" in modes and not pathlib.Path(arguments.scan_enable).exists():
+        print("clock_report: FAIL: missing SDC %s" % arguments.scan_enable)
         sys.exit(1)
     for files in modes.values():
         for sdc in files:
@@ -147,7 +166,7 @@ def main():
         for mode, files in modes.items():
             for corner in CORNERS:
                 sessions[mode, corner] = pool.submit(run_session, database, mode, files, corner, build,
-                                                     arguments.timeout)
+                                                     arguments.timeout, arguments.scan_enable)
     results = {}
     for (mode, corner), future in sessions.items():
         lines, error = future.result()
@@ -186,6 +205,9 @@ def main():
                 report.append("%s %s %s: worst slew at %s" % (mode, corner, clock, row["slew_pin"]))
             if "macros" in row:
                 report.append("%s %s %s: macro clock pins from %.1f to %.1f" % (mode, corner, clock, *row["macros"]))
+            if "scan_enable" in row:
+                report.append("%s %s %s: scan_en setup %.1f ps at %s, hold %.1f ps at %s" % (
+                    mode, corner, clock, *row["scan_enable"]))
             for branch in row.get("branches", []):
                 report.append("%s %s %s: %s" % (mode, corner, clock, branch))
             for example in row.get("examples", []):

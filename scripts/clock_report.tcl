@@ -334,5 +334,27 @@ foreach clock [all_clocks] {
     }
 }
 
+# SCAN ENABLE
+# In shift, scan_en is timed on the extracted layout against each clock it reaches, by the constraints named in
+# CHECK_SCAN_ENABLE.
+if {$::env(CHECK_MODE) eq "shift"} {
+    read_sdc $::env(CHECK_SCAN_ENABLE)
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set line "scan_enable $name"
+        foreach side {max min} word {setup hold} {
+            set paths [find_timing_paths -from [get_ports scan_en] -to $clock -path_delay $side -group_path_count 1]
+            if {![llength $paths]} {
+                append line " $word none -"
+            } else {
+                set path [lindex $paths 0]
+                append line [format " %s %.1f %s" $word [get_property $path slack] \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+        }
+        puts $output $line
+    }
+}
+
 puts $output "done"
 close $output
