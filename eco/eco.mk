@@ -106,8 +106,9 @@ $(ECO_VIEWS_DIR)/desna_fex.lef $(ECO_VIEWS_DIR)/desna_fex.pins &: $(ECO_BUILD)/6
 		|| { tail -n 20 $(ECO_BUILD)/logs/7_abstract.out; false; }
 
 # One session a corner, since with several corners loaded the fast model took the slow clock-to-output.
+# The model is written to ECO_VIEWS_DIR by name. A VIEWS_DIR on make's command line overrides a target's own value.
 $(ECO_VIEWS_DIR)/desna_fex_%.lib: export CORNER = $*
-$(ECO_VIEWS_DIR)/desna_fex_%.lib: export VIEWS_DIR = $(ECO_VIEWS_DIR)
+$(ECO_VIEWS_DIR)/desna_fex_%.lib: export ECO_VIEWS_DIR := $(ECO_VIEWS_DIR)
 $(ECO_VIEWS_DIR)/desna_fex_%.lib: $(ECO_BUILD)/6_final.spef eco/timing_model.tcl constraints/desna_fex.func.sdc
 	mkdir -p $(ECO_VIEWS_DIR)
 	$(call eco_stage,7_timing_model_$*,timing_model)

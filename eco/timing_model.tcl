@@ -17,4 +17,9 @@ read_spef $eco_build/6_final.spef
 # The inputs are driven ideally, so that the integrator's own drivers apply and the SDC's cell is not counted twice.
 set_drive 0 [all_inputs]
 
-write_timing_model -library_name desna_fex_$corner -cell_name desna_fex $::env(VIEWS_DIR)/desna_fex_$corner.lib
+set model $::env(ECO_VIEWS_DIR)/desna_fex_$corner.lib
+file delete -force $model
+write_timing_model -library_name desna_fex_$corner -cell_name desna_fex $model
+if {![file exists $model]} {
+    utl::error FLW 250 "No timing model was written"
+}
