@@ -9,20 +9,39 @@ odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
 # UPDATED KIT
-# Liberty without the banned cells, and extraction rules with the higher wire capacitance, at every corner.
+# Liberty without the banned cells, and extraction rules with the higher wire capacitance, at every corner. Each
+# group is named with the date that the flow reads, since the kit's FF corner holds a second SIMPLE RVT file.
 [[corner]]
 name = "SS"
-lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*"]
+lib = [
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*"]
+lib = [
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*"]
+lib = [
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz",
+    "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
 [platform]
