@@ -67,7 +67,8 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 12 shift on ``core_clk``, 13 and 14 on
 ``disp_clk`` and 15 on ``apb_clk``. Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1 at 10 ns on every clock, with the
-scan ports timed at 4 ns outside. The scan flip-flops have only an inverted output, so a chain inverts where it passes one.
+scan ports timed at 4 ns outside. ``scan_en`` has the same 4 ns against each clock it reaches, and the project's clock
+report times it there, since sign-off holds it at 1 in ``shift``. The scan flip-flops have only an inverted output, so a chain inverts where it passes one.
 ``build/flow/scan_chains.txt`` lists each chain in order with the inversion after each flip-flop. ``test_mode`` may change only
 while both resets are low.
 

@@ -326,7 +326,10 @@ unit. The internal reset also forces ``row_ready``, ``mv_ready`` and ``pix_valid
 
 Two modes are timed and signed off: ``func``, and ``shift`` (scan shift with ``scan_en`` = 1 and ``test_mode`` = 1, all three
 clocks at 10 ns). In ``shift`` every clock gate is open through its test enable and chains never mix clocks. The flow's own SDC
-leaves ``scan_en`` free, so that shift paths get hold repair, and sign-off holds it by case analysis in each mode.
+leaves ``scan_en`` free, so that shift paths get hold repair, and sign-off holds it by case analysis in each mode. The enable
+itself changes with 4 ns outside in the 10 ns shift cycle, like every scan port. Sign-off can't time it in ``shift``, because
+its crossing check bounds every path between ``core_clk`` and ``apb_clk`` at 1 ns, so the project's clock report times it on
+the extracted layout against each clock it reaches.
 
 .. list-table::
    :header-rows: 1
