@@ -13,29 +13,11 @@ puts $summary [timing_summary "frozen wires, updated kit"]
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF. Nets that the replacement touched are marked again for
-# the incremental global route by reconnecting one of their pins, since that route only sees its own session's edits.
+# Slew and capacitance first, then setup at SS and hold at FF.
 remove_fillers
 set unchanged [placed_masters]
 set before [net_signatures]
 global_route -start_incremental
-
-set file [open $eco_build/1_replace.nets]
-set replaced [split [string trim [read $file]] "\n"]
-close $file
-foreach name $replaced {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 230 "Net $name of the replacement is missing"
-    }
-    set mark [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [lrange [$net getITerms] 0 0] {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $net setDoNotTouch $mark
-}
 
 repair_design -verbose
 puts $summary [timing_summary "after slew repair"]
@@ -51,10 +33,16 @@ puts $summary [timing_summary "after legalisation"]
 close $summary
 
 # CHANGED NETS
-# A net whose pins changed or whose cells moved loses its wires, and the router draws it again.
+# A net whose pins changed or whose cells moved loses its wires, and the router draws it again, as it does the nets
+# that the replacement changed.
+set file [open $eco_build/1_replace.nets]
+set replaced [split [string trim [read $file]] "\n"]
+close $file
 set changed [lsort -unique [concat $replaced [changed_nets $before [net_signatures]]]]
 foreach name $changed {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }

@@ -130,6 +130,7 @@ proc lreverse_triples {items} {
 # register names stand.
 set unchanged [placed_masters]
 set before [net_signatures]
+global_route -start_incremental
 set swapped 0
 set rebuilt {}
 foreach inst [$block getInsts] {
@@ -165,9 +166,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# PLACEMENT
-# Fillers make room for the wider cells, and the final stage fills again. Nets whose pins changed are listed for the
-# repair stage, which routes them again.
+# PLACEMENT AND GLOBAL ROUTE
+# Fillers make room for the wider cells, and the final stage fills again. The changed nets are routed globally in this
+# session, since only here does the router see the new nets made. It drops their wires, so they are extracted without
+# wires until the route stage draws them again.
 set changed {}
 if {$swapped + [llength $rebuilt] > 0} {
     remove_fillers
@@ -175,6 +177,7 @@ if {$swapped + [llength $rebuilt] > 0} {
     legalize_changed $unchanged
     set changed [changed_nets $before [net_signatures]]
 }
+global_route -end_incremental
 set file [open $eco_build/1_replace.nets w]
 puts $file [join $changed "\n"]
 close $file
