@@ -116,7 +116,7 @@ $(ECO_VIEWS_DIR)/desna_fex_%.lib: $(ECO_BUILD)/6_final.spef eco/timing_model.tcl
 # BAD INPUTS
 eco-cases: eco-replace-case eco-macros-cases eco-views-cases
 
-eco-replace-case:
+eco-replace-case: $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
 	$(PYTHON) tests/cases/banned_cells/run_case.py --work $(ECO_CHECKS_BUILD)/cases/banned_cells
 
 eco-macros-cases:

@@ -47,15 +47,22 @@ def main():
     work = (ROOT / arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
+    # The flow's settings come from make, and stand here for a run by hand.
     environment = dict(os.environ)
-    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    environment.setdefault("FILL_CELLS", "FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L")
-    environment.setdefault("KIT_DIR", "build/kit/asap7")
-    environment.update(CASE_OUTPUT=str(work / "banned_cells.odb"), FROZEN_DATABASE=str(work / "banned_cells.odb"),
-                       ECO_BUILD=str(work / "eco"), BUILD_DIR=str(work))
+    for name, value in (("FLOW_HOME", "/opt/orfs/flow"), ("KIT_DIR", "build/kit/asap7"),
+                        ("FILL_CELLS", "FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"),
+                        ("DONT_USE_CELLS", "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"),
+                        ("CLOCK_WIRE_LAYER", "M5"), ("SIGNAL_LAYERS", "M2-M7"), ("CLOCK_LAYERS", "M4-M7"),
+                        ("ROUTE_HOLD_MARGIN", "10"), ("ROUTE_ITERATIONS", "20")):
+        environment.setdefault(name, value)
+    environment.update(FROZEN_DATABASE=str(work / "banned_cells.odb"), ECO_BUILD=str(work / "eco"),
+                       BUILD_DIR=str(work), FLOW_SDC=str(CASE / "banned_cells.sdc"))
+    openroad = ["openroad", "-no_init", "-exit", "-threads", "2"]
 
-    # PLACED CASE
-    run("placement", ["openroad", "-no_init", "-exit", str(CASE / "place.tcl")], environment)
+    # PLACED AND ROUTED CASE
+    run("placement", openroad + [str(CASE / "place.tcl")], dict(environment, CASE_OUTPUT=str(work / "placed.odb")))
+    run("routing", openroad + [str(CASE / "route.tcl")],
+        dict(environment, CASE_INPUT=str(work / "placed.odb"), CASE_OUTPUT=str(work / "banned_cells.odb")))
     cells = ["openroad", "-python", "-no_init", "scripts/cell_report.py", "--strict"]
     output = run("banned-cell report before the ECO", cells + [str(work / "banned_cells.odb"),
                  "--report", str(work / "cells_before.txt")], environment, expect_failure=True)
@@ -63,7 +70,7 @@ def main():
         sys.exit("run_case: FAIL: the cell report did not name the banned cells\n" + output[-2000:])
 
     # REPLACEMENT
-    run("replacement", ["openroad", "-no_init", "-exit", "eco/replace.tcl"], environment)
+    run("replacement", openroad + ["eco/replace.tcl"], environment)
     report = (work / "eco/reports/1_replace_cells.txt").read_text()
     print(report, end="")
     if not re.search(r"^banned cells 14$", report, re.M):
@@ -83,7 +90,20 @@ def main():
     wrong.write_text(damaged)
     run("equivalence of a wrong netlist", equivalence(work, CASE / "banned_cells.v", wrong), expect_failure=True)
 
-    print("run_case: PASS (14 banned cells replaced, none left, netlist equivalent, a wrong netlist caught)")
+    # ECO STAGES
+    # Extraction, repair and the incremental route must leave every net of the rebuilt adders routed.
+    run("extraction", openroad + ["eco/extract.tcl"], dict(environment, EXTRACT_STAGE="1_replace"))
+    run("repair", openroad + ["eco/repair.tcl"], environment)
+    run("detailed route", openroad + ["eco/route.tcl"], environment)
+    run("routed nets", openroad + [str(CASE / "routed.tcl")],
+        dict(environment, CASE_INPUT=str(work / "eco/3_route.odb")))
+    routed = run("routed nets of the replaced database", openroad + [str(CASE / "routed.tcl")],
+                 dict(environment, CASE_INPUT=str(work / "eco/1_replace.odb")), expect_failure=True)
+    if "nets are not routed" not in routed:
+        sys.exit("run_case: FAIL: the routing check did not name the stripped nets\n" + routed[-2000:])
+
+    print("run_case: PASS (14 banned cells replaced, none left, netlist equivalent, a wrong netlist caught, "
+          "every net routed after the ECO route)")
 
 
 if __name__ == "__main__":
