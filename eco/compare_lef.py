@@ -90,7 +90,8 @@ def main():
     for name in sorted(set(pins) & set(frozen_pins)):
         for key in ("DIRECTION", "USE"):
             if pins[name][key] != frozen_pins[name][key]:
-                failures.append("pin %s %s is %s, was %s" % (name, key.lower(), pins[name][key], frozen_pins[name][key]))
+                failures.append("pin %s %s is %s, was %s" % (name, key.lower(), pins[name][key],
+                                                               frozen_pins[name][key]))
         if pins[name]["shapes"] != frozen_pins[name]["shapes"]:
             failures.append("pin %s shapes differ: %s, were %s" % (name, pins[name]["shapes"][:2],
                                                                   frozen_pins[name]["shapes"][:2]))

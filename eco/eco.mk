@@ -13,7 +13,8 @@ export ECO_BUILD KIT_DIR FROZEN_DATABASE
 ECO_COMMON = eco/setup.tcl eco/eco.mk $(FLOW_COMMON)
 # KLayout reads a relative LEF path from the DEF's folder, so the kit's files are named by their full paths.
 ECO_KIT = $(abspath $(KIT_DIR))
-ECO_LEFS = $(ECO_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+ECO_LEFS = $(ECO_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(ECO_KIT)/lef/fakeram_256x64.lef $(ECO_KIT)/lef/fakeram7_256x32.lef
 ECO_GDS = $(foreach vt,L R SL,$(ECO_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
