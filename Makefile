@@ -20,7 +20,8 @@ include eco/eco.mk
 # CHECKS RUN ON EVERY LANDING
 ci: test
 
-test: model-test check-cases reset-x reset-x-fails function place check-floorplan check-floorplan-cases early
+test: model-test check-cases reset-x reset-x-fails function place check-floorplan check-floorplan-cases early \
+	kit-update kit-update-cases eco-replace-case
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
