@@ -11,6 +11,7 @@ foreach name {CONGESTION_DATABASE CONGESTION_REPORT BUILD_DIR FLOW_HOME SIGNAL_L
 }
 set database $::env(CONGESTION_DATABASE)
 set report_file $::env(CONGESTION_REPORT)
+file delete -force $report_file
 if {![file readable $database]} {
     puts stderr "congestion_report: cannot read $database"
     exit 1
