@@ -1,17 +1,28 @@
-Clean sign-off of the frozen RTL
-================================
+Clean sign-off run of the settle-counter RTL
+===========================================
 
-``make signoff`` ran on a clean clone of commit 66030dd with an empty build folder, on eight threads. It rebuilt every
-stage from synthesis to GDS and the views, ran the ECO stage on the routed database, the sign-off command and the
-project's own checks. The RTL is that of commit eac745a, with the READY settle counter on ``apb_clk``.
+``make signoff`` ran on a clean clone of commit 66030dd with an empty build folder, on eight threads. The RTL is that of
+commit eac745a, with the READY settle counter on ``apb_clk``, and the clock tree keeps its branch points over the
+macros.
 
-At this writing the run had passed synthesis (80 s), floorplan (65 s), placement (356 s) and clock tree (515 s), and the
-detailed route had ended with no violation::
+The run passed synthesis (80 s), floorplan (65 s), placement (356 s) and clock tree (515 s). The detailed route ended
+with no violation, and on its extracted wires setup was +29.4 ps and hold +7.7 ps. The hold reroute (stage 5_3) then
+stopped in its second optimization pass, 89 minutes into the route step::
 
-    [INFO DRT-0199]   Number of violations = 0.
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.e7_top_slope\[1\]\[3\]_reg/D does not have access point
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane.e8_bottom\[0\]\[20\]_reg/D does not have access point
+    Error: route_hold.tcl, 34 DRT-1231
 
-On the extracted route, before hold repair, setup was +29.4 ps and hold +7.7 ps. The hold reroute, the ECO stage, the
-views, the sign-off and the own checks were still running, so this record does not yet give a verdict.
+    route         FAIL   5332 s  build/checks/signoff_logs/route.log
+    make signoff: FAIL (8 of 13 steps)
+
+Every later stage was skipped, so the sign-off and the own checks failed on the missing database. The RTL is not
+frozen.
+
+We did not find out which cell blocks the two pins. The sign-off command's closing notes describe the same stop in an
+ECO route on a routed block, cured by removing the named nets' wires and routing again. The stage now catches the error, removes the wires of each named pin's net and routes again, up to three
+times (commit 0c84c70). That commit continues this run's build folder from stage 5_3 on, stage by stage, which is not
+a clean run; a clean ``make signoff`` of it is the next step.
 
 Clock trees
 -----------
@@ -200,5 +211,5 @@ Not yet run on this layout.
 What was not run or not checked
 -------------------------------
 
-- Everything after the hold reroute of this run, when this record was written.
+- Everything after the hold reroute of this run: ECO stage, final stage, views, sign-off and the own checks.
 - The CTS trials ran on the record-012 placement, and their skew is a placement estimate, not extracted.
