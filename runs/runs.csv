@@ -18,3 +18,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 011_clean_signoff,sign-off,34.0,0.0,7.2,0,0,8648,61626,db03469
 012_output_buffer_eco first attempt,sign-off,34.4,0.0,8.2,0,0,8648,61629,c47f1b1
 012_output_buffer_eco second attempt,sign-off,34.4,0.0,8.2,0,0,8649,61632,d56ea9d
+013_clean_signoff,detailed route (hold reroute stopped on DRT-1231),29.4,,7.7,0,,,,66030dd
