@@ -32,22 +32,26 @@ global_route -end_incremental
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The router can stop with DRT-1231 on a pin whose net it was not asked to touch, once repair has placed a cell beside
-# it (two lane flops' D pins in record 013). The wires of every such pin's net are removed and the route runs again, at
-# most three times. The pins are read from this stage's log, since the error carries only its code.
-set log_file [file join $build logs 5_3_hold.log]
+# The router can stop with DRT-1231 on a pin whose net it was not asked to touch (two lane flops' D pins in record 013).
+# The wires of every such pin's net are removed and the route runs again, at most three times. The pins are taken from
+# the router's messages, captured as they are printed, because the error carries only its code and the log file is
+# written later.
 set attempt 1
-while {[catch {detailed_route -output_drc $build/reports/5_3_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -verbose 1} message]} {
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_3_route_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
     if {![string match *DRT-1231* $message] || $attempt == 3} {
         error $message
     }
-    set file [open $log_file]
     set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
         lappend pins $pin
     }
-    close $file
     set block [ord::get_db_block]
     set released 0
     foreach pin [lsort -unique $pins] {
@@ -60,6 +64,9 @@ while {[catch {detailed_route -output_drc $build/reports/5_3_route_drc.rpt -drou
             odb::dbWire_destroy [$net getWire]
             incr released
         }
+    }
+    if {!$released} {
+        error "DRT-1231 stopped the route, and no routed net of a named pin was found to release"
     }
     utl::warn FLW 72 "Route attempt $attempt stopped on DRT-1231, $released nets released"
     incr attempt
