@@ -20,9 +20,11 @@ Every later stage was skipped, so the sign-off and the own checks failed on the 
 frozen.
 
 We did not find out which cell blocks the two pins. The sign-off command's closing notes describe the same stop in an
-ECO route on a routed block, cured by removing the named nets' wires and routing again. The stage now catches the error, removes the wires of each named pin's net and routes again, up to three
-times (commit 0c84c70). That commit continues this run's build folder from stage 5_3 on, stage by stage, which is not
-a clean run; a clean ``make signoff`` of it is the next step.
+ECO route on a routed block, cured by removing the named nets' wires and routing again. The stage now catches the
+error, removes the wires of each named pin's net and routes again, up to three times (commit 4d2ed06). It takes the
+pins from the router's messages as they are printed, because the log file receives them only later. The build folder
+of this run is being continued from stage 5_3 with that commit, stage by stage, which is not a clean run. A clean
+``make signoff`` of it is the next step.
 
 Clock trees
 -----------
