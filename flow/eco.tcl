@@ -134,7 +134,7 @@ global_route -end_incremental
 # DETAILED ROUTE
 if {$changed > 0} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-    detailed_route -output_drc $build/reports/5_4_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    detailed_route_releasing $build/reports/5_4_route_drc.rpt
     utl::info FLW 105 "[drt::detailed_route_num_drvs] routing violations after the ECO"
 }
 

@@ -32,45 +32,8 @@ global_route -end_incremental
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The router can stop with DRT-1231 on a pin whose net it was not asked to touch (two lane flops' D pins in record 013).
-# The wires of every such pin's net are removed and the route runs again, at most three times. The pins are taken from
-# the router's messages, captured as they are printed, because the error carries only its code and the log file is
-# written later.
-set attempt 1
-while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/5_3_route_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
-        error $message
-    }
-    set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
-        lappend pins $pin
-    }
-    set block [ord::get_db_block]
-    set released 0
-    foreach pin [lsort -unique $pins] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $pin, which the database does not hold"
-        }
-        set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr released
-        }
-    }
-    if {!$released} {
-        error "DRT-1231 stopped the route, and no routed net of a named pin was found to release"
-    }
-    utl::warn FLW 72 "Route attempt $attempt stopped on DRT-1231, $released nets released"
-    incr attempt
-}
+# A stop on DRT-1231 releases the named pins' nets and routes again (detailed_route_releasing, in setup.tcl).
+detailed_route_releasing $build/reports/5_3_route_drc.rpt
 utl::info FLW 71 "[drt::detailed_route_num_drvs] routing violations after the hold repair"
 
 save_stage 5_3_hold

@@ -57,6 +57,50 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
+# DETAILED ROUTE WITH RELEASE
+# On a routed database the router can stop with DRT-1231 on a pin whose net it was not asked to touch (two lane flops'
+# D pins in record 013). The wires of every such pin's net are removed and the route runs again, at most three times.
+# The pins are taken from the router's messages, captured as they are printed, because the error carries only its
+# code and the log file is written later.
+proc detailed_route_releasing {drc_report} {
+    set attempt 1
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![string match *DRT-1231* $message] || $attempt == 3} {
+            error $message
+        }
+        set pins {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+            lappend pins $pin
+        }
+        set block [ord::get_db_block]
+        set released 0
+        foreach pin [lsort -unique $pins] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, which the database does not hold"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr released
+            }
+        }
+        if {!$released} {
+            error "DRT-1231 stopped the route, and no routed net of a named pin was found to release"
+        }
+        utl::warn FLW 72 "Route attempt $attempt stopped on DRT-1231, $released nets released"
+        incr attempt
+    }
+}
+
 # Timing stages read the flow's SDC, in which scan_en is free. A constraint that names nothing stops the flow.
 proc read_flow_sdc {{sdc_file ""}} {
     if {$sdc_file eq ""} {
