@@ -33,27 +33,8 @@ foreach port [$block getBTerms] {
     utl::info FLW 100 "Net $name of [$tied getITermCount] tie loads renamed scan_tie_low_$chain"
 }
 
-# Each net's pins and their cells' places, to find the nets that the edits below touch.
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-set unchanged [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set unchanged [$inst getName] [[$inst getMaster] getName]
-    }
-}
+# The cells' places and masters and each net's pins, to find the nets that the edits below touch (flow/setup.tcl).
+set unchanged [placed_masters]
 set before [net_signatures]
 
 global_route -start_incremental
@@ -100,19 +81,7 @@ if {$hold < 0} {
 
 # PLACEMENT
 # Cells that kept their place and size are locked, so that only the new and resized ones move.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
+legalize_changed $unchanged
 
 # CHANGED NETS
 # A net whose pins changed or whose cells moved loses its wires, and the router draws it again.

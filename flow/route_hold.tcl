@@ -20,13 +20,30 @@ report_worst_slack -min -digits 1
 # The last few hold misses appear only with extracted wires, where a leaf of the tree ends up later than its
 # estimate. Buffers go in at FF with a margin, only new and moved cells are placed, and only their nets are routed
 # again.
+set block [ord::get_db_block]
+set unchanged [placed_masters]
+set before [net_signatures]
 global_route -start_incremental
 # A net whose routed load passed the slew limit at SS (22 pins of one net in run 010) is buffered first.
 report_check_types -max_slew -max_capacitance -violators
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
-detailed_placement
-check_placement
+
+# Cells that kept their place and master are locked, so that only the new and resized ones move, and the nets whose
+# pins changed or whose cells moved lose their wires, as in the ECO stage. Without this, the router's first pass over
+# the repaired database left 22,946 violations in record 014 (23,281 in record 011), as many as a route from the
+# guides, against 472 in the ECO stage of record 011, and two lane flops' D pins lost their access points (DRT-1231)
+# in its third pass in records 013 and 014 alike.
+legalize_changed $unchanged
+
+set changed [changed_nets $before [net_signatures]]
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 73 "[llength $changed] nets to route again"
 global_connect
 global_route -end_incremental
 

@@ -57,6 +57,61 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
+# EDITS ON A ROUTED DATABASE
+# Each net's pins and their cells' places and masters, to find the nets that an edit touched.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+proc changed_nets {before after} {
+    set names {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Cells that kept their place and master are locked, so that detailed placement moves only the new and changed ones.
+proc legalize_changed {unchanged} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+proc placed_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
 # DETAILED ROUTE WITH RELEASE
 # On a routed database the router can stop with DRT-1231 on a pin whose net it was not asked to touch (two lane flops'
 # D pins in record 013). The wires of every such pin's net are removed and the route runs again, at most three times.
