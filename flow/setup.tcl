@@ -114,21 +114,15 @@ proc placed_masters {} {
 
 # DETAILED ROUTE WITH RELEASE
 # On a routed database the router can stop with DRT-1231 on a pin whose net it was not asked to touch (two lane flops'
-# D pins in records 013 and 014, a scan input in the trial of record 014), each time in its third pass. The router
-# raises it when none of the pin's access points lies inside the box of the worker that holds the pin. The wires of
-# every such pin's net are removed and the route runs again, at most three times. From the second attempt on, the
-# router is asked for more access points on each pin (-min_access_points, 3 at its default), so that one is more
-# likely to fall inside the box. The pins are taken from the router's messages, captured as they are printed, because
-# the error carries only its code and the log file is written later.
+# D pins in record 013). The wires of every such pin's net are removed and the route runs again, at most three times.
+# The pins are taken from the router's messages, captured as they are printed, because the error carries only its
+# code and the log file is written later.
 proc detailed_route_releasing {drc_report} {
     set attempt 1
     while {1} {
         utl::teeStringBegin
-        set options [list -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-        if {$attempt > 1} {
-            lappend options -min_access_points [expr {3 * $attempt}]
-        }
-        set failed [catch {detailed_route {*}$options} message]
+        set failed [catch {detailed_route -output_drc $drc_report \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
         set messages [utl::teeStringEnd]
         if {!$failed} {
             return
