@@ -77,5 +77,5 @@ Power
 
 The block's supply pins are the M9 straps of VDD and VSS, at a pitch of 10.8 um over the whole core. The SoC grid feeds them
 from above. The grid is sized for the block's own static drop to stay within 2% of the supply, with the macros taken at
-4 mW for each 256x64 and 2.5 mW for each 256x32. On the routed block it measured 0.88% on VDD and 0.85% on VSS, with every M9 strap taken as a source. The SoC's share of
+4 mW for each 256x64 and 2.5 mW for each 256x32. On the routed block of record 015 it measured 0.78% on VDD and 0.77% on VSS, with every M9 strap taken as a source. The SoC's share of
 the drop comes on top of the block's.

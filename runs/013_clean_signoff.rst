@@ -22,9 +22,10 @@ frozen.
 We did not find out which cell blocks the two pins. The sign-off command's closing notes describe the same stop in an
 ECO route on a routed block, cured by removing the named nets' wires and routing again. The stage now catches the
 error, removes the wires of each named pin's net and routes again, up to three times (commit 4d2ed06). It takes the
-pins from the router's messages as they are printed, because the log file receives them only later. The build folder
-of this run is being continued from stage 5_3 with that commit, stage by stage, which is not a clean run. A clean
-``make signoff`` of it is the next step.
+pins from the router's messages as they are printed, because the log file receives them only later. A continuation of
+this build folder from stage 5_3 with that commit was started and ended unfinished, with no result. Record 014 shows
+why the release alone did not serve (the stage was drawing the whole design again), and record 015 is the clean
+``make signoff`` that passed.
 
 Clock trees
 -----------

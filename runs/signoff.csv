@@ -1,16 +1,16 @@
 name,figure,value
 desna_fex,bench_latency_cycles,14
 desna_fex,bench_pixels_per_cycle,1.6
-desna_fex,cell_area_um2,8648.99
+desna_fex,cell_area_um2,8619.24
 desna_fex,core_area_um2,38028.4
 desna_fex,die_area_um2,39780.8
 desna_fex,excepted_endpoints,120
 desna_fex,exceptions,15
-desna_fex,hold_slack_ns,0.008186
+desna_fex,hold_slack_ns,0.009841
 desna_fex,max_delays_ns,1
 desna_fex,period_ns,1
-desna_fex,power_mw,170.066
-desna_fex,setup_slack_ns,0.034417
-desna_fex,synth_cells,52341
+desna_fex,power_mw,169.82
+desna_fex,setup_slack_ns,0.033172
+desna_fex,synth_cells,52197
 desna_fex,timed_endpoints,43996
-desna_fex,wire_length_um,523436
+desna_fex,wire_length_um,515518
