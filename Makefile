@@ -7,6 +7,10 @@ CONFIG = signoff/desna_fex.toml
 
 all: place
 
+# Each database's hand-off views go in a folder of its own under build/views/: the frozen database's and the ECO's.
+VIEWS_DIR ?= build/views/desna_fex
+ECO_VIEWS_DIR ?= build/views/desna_fex_eco
+
 # Inputs whose content is unchanged keep the date of their last build.
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/input_dates.json)
 
