@@ -7,10 +7,32 @@ same hardened block.
 Block views
 -----------
 
-``make views`` writes the hand-off views of the routed block into build/views/: GDS, LEF abstract, a Liberty timing model
-for each corner (SS, TT, FF), the netlist, SPEF for each corner, the SDC of each mode and the pin order. Each timing model is
-written in an OpenROAD session with only its own corner loaded, because with several loaded the fast model gets the slow
-corner's clock-to-output and hides hold misses at the top.
+Two databases of the block exist, and each has its own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Built by
+     - Views
+     - Cells and wires read with
+   * - ``desna_fex``, the frozen database
+     - ``make signoff`` (the stages up to ``6_final``), ``make views``
+     - build/views/desna_fex/
+     - the installed ASAP7 kit
+   * - ``desna_fex_eco``, the kit-update ECO of the frozen database
+     - ``make kit-update``, ``make eco``, ``make eco-views``
+     - build/views/desna_fex_eco/
+     - the updated kit (build/kit/asap7): no XOR2xp5, XNOR2xp5, HAxp5 or FAx1 in any Vt, no SLVT flop, wire
+       capacitance up by 12% on M1 to M3 and 7% on M4 to M7
+
+Each folder holds the GDS, the LEF abstract, a Liberty timing model for each corner (SS, TT, FF), the netlist, the
+SPEF, the SDC of each mode and the pin order. Each timing model is written in an OpenROAD session with only its own
+corner loaded, because with several loaded the fast model gets the slow corner's clock-to-output and hides hold misses
+at the top. The models are written with ideal input drivers, not the SDC's driving cell, so that the SoC's own drivers
+apply. The ECO's models come from the updated kit's Liberty and its own extraction with the updated rules.
+``make eco-views`` checks that the two LEFs have the same pins and outline and that the two pin-order files are equal.
+Use the ECO database's views once the SoC takes the updated kit.
 
 Clocks and resets
 -----------------
@@ -79,3 +101,35 @@ The block's supply pins are the M9 straps of VDD and VSS, at a pitch of 10.8 um 
 from above. The grid is sized for the block's own static drop to stay within 2% of the supply, with the macros taken at
 4 mW for each 256x64 and 2.5 mW for each 256x32. On the routed block of record 015 it measured 0.78% on VDD and 0.77% on VSS, with every M9 strap taken as a source. The SoC's share of
 the drop comes on top of the block's.
+
+What the ECO changed and what it kept
+-------------------------------------
+
+The ECO database is the frozen database re-closed on the updated kit (record 016):
+
+- Kept: the logic (proved equivalent to the frozen synthesized netlist), every pin, the pin order, the outline, the
+  20 macros' places and orientations, the 16 scan chains (flushed again on the ECO database) and every register's
+  name. No cell of the frozen database was removed, resized or moved.
+- Changed: 6 buffers added, 3 on nets over the slew limit under the higher wire capacitance and 3 for hold at FF;
+  86 nets routed again.
+- No banned cell was in the frozen database, so no cell was swapped.
+
+Timing of the ECO database on the updated kit: setup +17.9 ps at SS, hold +9.5 ps at FF, port-register skew 17.5 ps,
+clock slew 56.8 ps, static drop 0.79% on VDD and 0.78% on VSS.
+
+Known limits
+------------
+
+- The fakeram macros are black boxes with typical-only timing views and stated power (4 mW for each 256x64, 2.5 mW
+  for each 256x32), so every timing, power and drop figure that involves them is an estimate.
+- ``core_clk`` has 57.0 ps of skew at SS over its 8,868 flops (insertion 316.9 to 373.9 ps), set by lane flops in the
+  channels between the north macros, and hold at FF has 9.8 ps of margin in the frozen database (record 015).
+- ``scan_en`` is held at 1 by case analysis in the sign-off ``shift`` mode, so sign-off does not time the enable tree.
+  The project's clock report times it with 4 ns outside against each clock it reaches: +4,921.1 ps setup at SS and
+  +19.9 ps hold at FF in record 015.
+- The router's own check leaves 116 spacings beside clock nets, against the clock tree's double-spacing rule, and 4
+  cut spacings on V5 within single nets in the frozen database. The sign-off routing check, which holds such nets to
+  the LEF's spacing, and the DRC deck found none.
+- The DRC deck ran on 84 of the die's 416 windows at sign-off, and 56,097 markers in 17 rules that stock ASAP7 blocks
+  break too were not judged.
+- The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.

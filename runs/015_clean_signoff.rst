@@ -5,8 +5,8 @@ Clean sign-off of the frozen RTL
 stage from synthesis to GDS and the views, then ran the sign-off command and the project's own checks. The RTL is that
 of commit eac745a, with the READY settle counter on ``apb_clk``. The flow holds the hold-reroute change of record 014.
 
-Every step passed, in 2 h 51 min of wall time with a peak of 28.1 GB. The sign-off command gave ``SIGNOFF PASS`` with 29 checks passing, and ``signoff run
-signoff/desna_fex.toml --record`` on the same build folder wrote runs/signoff.csv::
+Every step passed, in 2 h 51 min of wall time with a peak of 28.1 GB. The sign-off command gave ``SIGNOFF PASS`` with 29
+checks passing, and ``signoff run signoff/desna_fex.toml --record`` on the same build folder wrote runs/signoff.csv::
 
     synth         PASS     73 s
     floorplan     PASS     62 s
@@ -160,10 +160,10 @@ to 373.9 ps (57.0 ps of spread; the sign-off command's skew figure, from its own
 
 The whole spread lies inside lane 1's branch: its earliest and latest leaves set both ends. Every other branch lies
 within it. The gates' roots are balanced by the tree's delay buffers, and the macro clock pins arrive ahead of their
-input registers by design. What sets the skew is the spread of the lane leaves, which record 013 traced to lane flops in the channels
-between the north macros. Between record 012 (82.9 ps) and this run (57.0 ps) the tree plan changed in one way: the
-branch points stay over the macros (``-no_obstruction_aware``). The placement also changed between the two runs, so
-the drop is not the option's alone. The rest of the spread follows where the lane flops are placed.
+input registers by design. What sets the skew is the spread of the lane leaves, which record 013 traced to lane flops in
+the channels between the north macros. Between record 012 (82.9 ps) and this run (57.0 ps) the tree plan changed in one
+way: the branch points stay over the macros (``-no_obstruction_aware``). The placement also changed between the two
+runs, so the drop is not the option's alone. The rest of the spread follows where the lane flops are placed.
 
 Hold at FF has 9.8 ps of margin. ``disp_clk`` spreads 15.7 ps over its 1,024 flops and ``apb_clk`` 17.5 ps.
 
