@@ -154,5 +154,4 @@ What was not run
 
 - The ECO ran in the build folder of record 015 and not from a fresh checkout of its own. The frozen stages were not
   rebuilt for it.
-- ``make eco-signoff`` was not run again after the ``--record`` run, so its own target has not yet exited with success
-  on a run that holds the ECO's rows.
+- ``make eco-signoff`` was run again after the ``--record`` run, and passed (record 017).
