@@ -1,5 +1,5 @@
 Hold reroute: a whole-design route, and DRT-1231 again
-=====================================================
+======================================================
 
 ``make signoff`` ran on a clean clone of commit 9e8df64 with an empty build folder, on eight threads. That commit holds
 the RTL and flow of record 013 and the DRT-1231 release in every routing stage on a routed database (hold reroute,
