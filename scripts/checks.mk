@@ -12,7 +12,7 @@ TEST_CHECKS = $(PYTHON) scripts/test_checks.py
 ROUTE_VIOLATIONS = $(PYTHON) scripts/route_violations.py
 
 .PHONY: checks scan-shift cells cells-strict clocks route-drc checks-cases scan-shift-cases cells-cases clocks-cases \
-	route-drc-cases signoff-full
+	route-drc-cases signoff-full release-check
 
 # OWN CHECKS ON THE FINAL DATABASE
 # The checks read the databases as they stand and fail when one is missing, so that they never start a flow run.
@@ -62,8 +62,16 @@ clocks-cases:
 # FULL SIGN-OFF
 # Both databases are rebuilt from empty folders: the frozen flow, then the kit update and its ECO, each with its
 # sign-off, its own checks and its views. Each step prints one line with its time, and the run fails when any step
-# fails. SIGNOFF_FLAGS goes to both sign-off runs: a release gives --release --record.
+# fails. SIGNOFF_FLAGS goes to both sign-off runs. The sign-off command refuses --release together with --record, so
+# a release writes the record with SIGNOFF_FLAGS=--record and is then judged by release-check.
 signoff-full:
 	$(PYTHON) scripts/full_signoff.py --config $(SIGNOFF_CONFIG) --eco-config signoff/desna_fex_eco.toml \
 		--flow-build $(FLOW_BUILD) --checks-build $(CHECKS_BUILD) --eco-build $(or $(ECO_BUILD),build/eco) \
 		--kit-dir $(or $(KIT_DIR),build/kit/asap7) --views build/views --signoff-flags="$(SIGNOFF_FLAGS)"
+
+# RELEASE CHECK
+# Both sign-off runs with --release, one after the other, on the databases of the last make signoff. Each compares its
+# figures with runs/signoff.csv and fails on any row in signoff/pending.
+release-check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
+	$(SIGNOFF) run signoff/desna_fex_eco.toml --release

@@ -98,9 +98,16 @@ def main():
     parser.add_argument("--kit-dir", default="build/kit/asap7")
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--signoff", default="signoff")
-    parser.add_argument("--signoff-flags", default="", help="added to both sign-off runs, such as --release --record")
+    parser.add_argument("--signoff-flags", default="", help="added to both sign-off runs, such as --record")
     parser.add_argument("--make", default="make")
     arguments = parser.parse_args()
+    flags = shlex.split(arguments.signoff_flags)
+    # The sign-off command refuses to write the record in a release run (a release compares its figures with the
+    # record), so the record is written by one run and the release judged by the next. Stop before any folder is
+    # emptied.
+    if "--release" in flags and "--record" in flags:
+        sys.exit("full_signoff: FAIL, --release and --record in one sign-off run are refused by the sign-off command; "
+                 "write the record with SIGNOFF_FLAGS=--record, then run make release-check")
 
     # CLEAN START
     kit_root = os.path.dirname(arguments.kit_dir)
@@ -119,7 +126,6 @@ def main():
     eco_variables = ["FINAL_DATABASE=" + eco_database, "CHECKS_BUILD=" + eco_checks,
                      "SIGNOFF_CONFIG=" + arguments.eco_config,
                      "ROUTE_COUNT=" + os.path.join(arguments.eco_build, "reports", "3_route_violations.txt")]
-    flags = shlex.split(arguments.signoff_flags)
     run = Run(logs)
 
     # FROZEN DATABASE
