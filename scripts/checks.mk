@@ -63,11 +63,13 @@ clocks-cases:
 # Both databases are rebuilt from empty folders: the frozen flow, then the kit update and its ECO, each with its
 # sign-off, its own checks and its views. Each step prints one line with its time, and the run fails when any step
 # fails. SIGNOFF_FLAGS goes to both sign-off runs. The sign-off command refuses --release together with --record, so
-# a release writes the record with SIGNOFF_FLAGS=--record and is then judged by release-check.
+# RELEASE=1 writes the record in both sign-off runs and then runs each again with --release (steps release and
+# eco-release). release-check runs the two --release runs alone, on the databases of an earlier make signoff.
 signoff-full:
 	$(PYTHON) scripts/full_signoff.py --config $(SIGNOFF_CONFIG) --eco-config signoff/desna_fex_eco.toml \
 		--flow-build $(FLOW_BUILD) --checks-build $(CHECKS_BUILD) --eco-build $(or $(ECO_BUILD),build/eco) \
-		--kit-dir $(or $(KIT_DIR),build/kit/asap7) --views build/views --signoff-flags="$(SIGNOFF_FLAGS)"
+		--kit-dir $(or $(KIT_DIR),build/kit/asap7) --views build/views --signoff-flags="$(SIGNOFF_FLAGS)" \
+		$(if $(RELEASE),--release)
 
 # RELEASE CHECK
 # Both sign-off runs with --release, one after the other, on the databases of the last make signoff. Each compares its

@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--signoff-flags", default="", help="added to both sign-off runs, such as --record")
+    parser.add_argument("--release", action="store_true",
+                        help="write the record in the two sign-off runs, then judge both databases again with --release")
     parser.add_argument("--make", default="make")
     arguments = parser.parse_args()
     flags = shlex.split(arguments.signoff_flags)
@@ -107,7 +109,12 @@ def main():
     # emptied.
     if "--release" in flags and "--record" in flags:
         sys.exit("full_signoff: FAIL, --release and --record in one sign-off run are refused by the sign-off command; "
-                 "write the record with SIGNOFF_FLAGS=--record, then run make release-check")
+                 "give --release to this script (make signoff RELEASE=1) to write the record and then judge it")
+    if arguments.release:
+        if "--release" in flags:
+            sys.exit("full_signoff: FAIL, --release goes to the release steps only")
+        if "--record" not in flags:
+            flags.append("--record")
 
     # CLEAN START
     kit_root = os.path.dirname(arguments.kit_dir)
@@ -166,8 +173,24 @@ def main():
     for step in eco:
         run.add(step)
 
+    # RELEASE
+    # A release run compares its figures with the record, which the sign-off runs above wrote. Every sign-off run is
+    # marked alone, so that no run reads runs/signoff.csv while another writes it.
+    release = []
+    if arguments.release:
+        release = [
+            Step("release", [arguments.signoff, "run", arguments.config, "--release"], needs=["signoff"],
+                 verdict=signoff_verdict, oom_score=500, alone=True),
+            Step("eco-release", [arguments.signoff, "run", arguments.eco_config, "--release"],
+                 needs=["eco-signoff", "release"], verdict=signoff_verdict, alone=True),
+        ]
+        for step in release:
+            run.add(step)
+
     # The kit update runs beside the flow; the rest waits for the steps that it needs.
     lanes = [flow + ["route-drc"], [step.name for step in judge], [step.name for step in eco]]
+    if release:
+        lanes.append([step.name for step in release])
     threads = [threading.Thread(target=run.lane, args=(lane,)) for lane in lanes]
     for thread in threads:
         thread.start()
