@@ -19,6 +19,9 @@ set unchanged [placed_masters]
 set before [net_signatures]
 global_route -start_incremental
 
+# Nets within the slew margin on the extracted wires are split first, since repair_design rebuilds a routed net
+# without its wire resistance (flow/setup.tcl, split_slew_nets).
+split_slew_nets 10
 repair_design -slew_margin 10 -verbose
 puts $summary [timing_summary "after slew repair"]
 repair_timing -setup -repair_tns 100 -verbose

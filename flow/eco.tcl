@@ -68,7 +68,9 @@ utl::info FLW 101 "$moved loads moved from output port buffers to their input ne
 # reroute's new wires can push a net over the limit: a 59-load net read 324.8 ps against 320 at FF in the trial of
 # record 018, where only the estimates were repaired. The extracted wires of a net whose loads moved are stale, though:
 # a scan-chain end's flop that took over a 120 um net read 338 ps at sign-off after a repair on them (run 012). Hold is
-# judged on the extracted wires again.
+# judged on the extracted wires again. repair_design alone left that net as it was in the release run of record 019
+# (flow/setup.tcl, split_slew_nets), so the nets within the margin are split first.
+split_slew_nets 10
 repair_design -slew_margin 10 -verbose
 estimate_parasitics -placement
 repair_design -slew_margin 10 -verbose

@@ -25,7 +25,10 @@ set unchanged [placed_masters]
 set before [net_signatures]
 global_route -start_incremental
 # A net whose routed load passed the slew limit at SS (22 pins of one net in run 010) is buffered first.
+# Nets within the margin are split before repair_design, which rebuilds a routed net without its wire resistance
+# (flow/setup.tcl, split_slew_nets).
 report_check_types -max_slew -max_capacitance -violators
+split_slew_nets 10
 repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 

@@ -102,6 +102,94 @@ proc legalize_changed {unchanged} {
     check_placement
 }
 
+# SLEW ON EXTRACTED WIRES
+# repair_design reads a routed net's slew from the extracted wires but rebuilds the net with wire-load models
+# (EST-0027), which carry no wire resistance. In the release run of record 019 it counted net9651 (59 loads over
+# 45 x 31 um, driven by a BUFx10) among its misses at 344.6 ps against the kit's 320 ps, and inserted nothing. Each net
+# with a load pin over the limit less the margin on the extracted wires is therefore split here: its loads are bisected
+# along the longer side of their bounding box until each group has at most group_size loads and spans at most span_um,
+# and each group of two loads or more gets a buffer at its centre. The driver then sees the groups' buffers in place of
+# the loads and their local wires. The kit's max_transition is 320 ps on every standard cell pin. Returns the number of nets split.
+proc bisect_loads {loads group_size span} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $group_size && $width <= $span && $height <= $span)} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $group_size $span] \
+                [bisect_loads [lrange $sorted $half end] $group_size $span]]
+}
+
+proc split_slew_nets {margin {buffer_cell BUFx4_ASAP7_75t_L} {group_size 12} {span_um 20}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {320.0 * (100 - $margin) / 100}]
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    # The design limit only ever lowers the Liberty limits, so a large value leaves them in force again.
+    set_max_transition 100000 [current_design]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[$net getFirstOutput] eq "NULL"} continue
+        dict set nets [$net getName] $net
+    }
+    set split 0
+    dict for {name net} $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set location [[$iterm getInst] getLocation]
+            lappend loads [list $iterm [lindex $location 0] [lindex $location 1]]
+        }
+        if {[llength $loads] == 0} continue
+        set groups [bisect_loads $loads $group_size [expr {$span_um * $dbu}]]
+        set index 0
+        foreach group $groups {
+            # A buffer beside a single load would only add its delay: such a load stays on the driver's net.
+            if {[llength $group] < 2} continue
+            set pins {}
+            set x 0
+            set y 0
+            foreach load $group {
+                lappend pins [sta::find_pin [[lindex $load 0] getName]]
+                set x [expr {$x + [lindex $load 1]}]
+                set y [expr {$y + [lindex $load 2]}]
+            }
+            set x [expr {double($x) / [llength $group] / $dbu}]
+            set y [expr {double($y) / [llength $group] / $dbu}]
+            insert_buffer -buffer_cell $buffer_cell -net $name -load_pins $pins -location [list $x $y] \
+                -buffer_name slew_split -net_name slew_split
+            incr index
+        }
+        if {$index == 0} {
+            utl::info FLW 112 "Net $name: no group of two loads, left to repair_design"
+            continue
+        }
+        utl::info FLW 110 "Net $name: $index buffers, each for a group of 2 to $group_size loads"
+        incr split
+    }
+    utl::info FLW 111 "$split nets split for slew on the extracted wires"
+    return $split
+}
+
 proc placed_masters {} {
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
