@@ -7,8 +7,9 @@ flow of record 018. The release did not come out of it, for two reasons:
 
 - Both sign-off steps stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it
   in a run of your own``. The sign-off command refuses ``--release`` and ``--record`` in one run. Commit 82dbc62
-  makes ``make signoff`` refuse the pair before it empties any folder, and adds ``make release-check``, which runs both
-  sign-off runs with ``--release`` after a ``make signoff SIGNOFF_FLAGS=--record``.
+  makes ``make signoff`` refuse the pair before it empties any folder and adds ``make release-check`` (both sign-off
+  runs with ``--release``); commit fc749ec adds ``make signoff RELEASE=1``, which writes the record in both sign-off
+  runs and then runs each again with ``--release``.
 - ``signoff run signoff/desna_fex.toml --record``, run by hand on the same build folder once the frozen flow had
   ended, gave ``SIGNOFF FAIL desna_fex (not signed off): 27 passed; failed: electrical``. The net that failed record
   018 (net9651, 59 loads, driven by ``place9651``, a BUFx10) was again over the slew limit, now at 344.6 ps against
@@ -49,8 +50,8 @@ From the run's console, in the order the steps ended::
 
 The whole run took 4 h 48 min 8 s of wall time; the largest process peaked at 30.0 GB.
 
-The frozen flow took 3 h 17 min, two minutes less than in record 018: synthesis, placement and the tree were faster
-on this machine than there, and the hold reroute slower. The hand-run sign-off took 30 min 58 s at a peak of 8.6 GB,
+The frozen flow (synthesis to final) took 3 h 23 min, four minutes more than in record 018: synthesis, placement and
+the tree were faster than there, and the route stage 15 min slower, because the hold reroute ran twice (below). The hand-run sign-off took 30 min 58 s at a peak of 8.6 GB,
 beside the ECO stages.
 
 ``signoff run signoff/desna_fex_eco.toml --record`` on the ECO database was also run by hand. It passed every check it
