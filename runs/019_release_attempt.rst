@@ -105,10 +105,13 @@ It runs in the hold repair, in the flow's ECO stage and in the kit-update ECO.
 
 In a scratch folder, the flow's ECO stage with the split ran on this run's 5_3 database. It split net9651 into 11
 groups and ``_38684_`` into 1 (12 BUFx4 in all); ``repair_design`` then found no slew miss, hold after the edits was
-+9.0 ps, and 14 nets lost their wires. Its route's first pass left 128 violations; a restart of the shell that ran it
-ended that route in its second pass, together with the ECO sign-off below and a CI run. The route was started again
-and had not ended when this record was written. No route, extraction or sign-off of the split has ended yet, and the
-split has not run in the hold repair or in the kit-update ECO.
++9.0 ps, and 14 nets lost their wires. A restart of the shell that ran its first route ended that route in its second
+pass, together with the ECO sign-off below and a CI run. Started again in a session of its own, the route left 128,
+83, 82, 6, 6 and 0 violations after its passes (39 min 44 s, peak 26.1 GB). On its extracted wires the flow's timer
+found no pin over the slew limit at SS or FF: the worst was 281.1 ps against 320, and ``place9635/A``, the worst pin
+before, now hangs with 7 other loads on one of the new buffers. net9651 keeps 12 loads (11 buffers and one load on its
+own) and 21.9 to 23.8 fF. Setup was +64.4 ps and hold +9.7 ps in the flow's timer. The final stage and a sign-off
+run have not run on this database, and the split has not yet run in the hold repair or in the kit-update ECO.
 
 Figures
 -------
@@ -196,7 +199,7 @@ What was not run or not checked
 
 - No ``--release`` sign-off ran, and no database of this run is signed off.
 - The ECO database's sign-off ended after 20 of its checks, without a verdict.
-- The split of commit 5bc22b7 ran through the flow's ECO stage on this layout only, up to its repair; its route,
-  extraction and sign-off have not ended.
+- The split of commit 5bc22b7 ran through the flow's ECO stage and its route on this layout only, judged by the flow's
+  timer on the extracted wires, not by the sign-off command.
 - DRC markers were not classified by source for this run; their count (51,308 in 15 stock rules) is the sign-off
   command's.
