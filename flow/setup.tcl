@@ -175,8 +175,10 @@ proc split_slew_nets {margin {buffer_cell BUFx4_ASAP7_75t_L} {group_size 12} {sp
             }
             set x [expr {double($x) / [llength $group] / $dbu}]
             set y [expr {double($y) / [llength $group] / $dbu}]
+            # The buffer and its net take different stems: insert_buffer numbers both alike, and a net named as an
+            # instance can't be written to Verilog or SPEF.
             insert_buffer -buffer_cell $buffer_cell -net $name -load_pins $pins -location [list $x $y] \
-                -buffer_name slew_split -net_name slew_split
+                -buffer_name slew_split -net_name slew_split_net
             incr index
         }
         if {$index == 0} {
