@@ -25,3 +25,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 018_two_database_trial,sign-off (failed: electrical and record),63.6,0.0,9.7,0,0,8616,61051,095634b
 019_release_attempt,sign-off (failed: electrical),64.4,0.0,9.0,0,0,8618,61064,c204529
 020_release_name_clash,sign-off (failed: netlist names),62.6,0.0,9.3,0,0,8619,61084,23dd10c
+021_release,sign-off (release 1.1),62.6,0.0,9.3,0,0,8619,61084,8a1c69f
+021_release eco,sign-off (updated kit; release 1.1),50.2,0.0,9.9,0,0,8620,61099,8a1c69f
