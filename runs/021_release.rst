@@ -48,6 +48,8 @@ From the run's console, in the order the steps ended::
 
 The step graph took 2 h 51 min 13 s of wall time from 5_3 on, with 26.6 GB in its largest process.
 
+During the ``signoff`` step free memory fell to 7 GB beside the ECO route, and from then on the ECO route was paused
+by its process id whenever less than 2.5 GB was free, in all for about 2 min 20 s before the ``release`` step began.
 The ``release`` step failed on memory, not on the design: one tile of the sign-off command's routing check was ended by
 the kernel's out-of-memory killer (``openroad exited with -9``; the kernel log names an 8 GB process) while the
 kit-update ECO's route held 24 GB beside it. Every other check of that run passed. ``signoff run
@@ -55,7 +57,7 @@ signoff/desna_fex.toml --release`` was then run again on the same folder, outsid
 process id whenever less than 8 GB of memory was free, and gave ``SIGNOFF PASS desna_fex: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults`` (21 min 24 s, 8.7 GB). The earlier ``signoff`` step with ``--record`` had
 given ``SIGNOFF PASS desna_fex: 28 passed`` and written the record. For the ECO database, the ``eco-release`` step did not
-run, since it needs the ``release`` step; ``signoff run signoff/desna_fex_eco.toml --release`` was run by hand on the
+run, since it needs the ``release`` step; ``signoff run signoff/desna_fex_eco.toml --release`` was run outside the step graph on the
 same folder once ``eco-signoff`` had written the record, and gave ``SIGNOFF PASS desna_fex_eco: 30 passed; not
 applicable: antenna, rebuilt, levels, faults`` (21 min 19 s, 10.2 GB). The ``eco-signoff`` step with ``--record`` had
 given ``SIGNOFF PASS desna_fex_eco: 29 passed``.
@@ -164,7 +166,7 @@ What was not run or not checked
   23dd10c (record 020), whose inputs to those stages equal those of 8a1c69f except for the one name in
   ``split_slew_nets``, which no stage before 5_3 runs. The stages are not bit-exact from run to run (record 015),
   so a clean run of 8a1c69f may give other figures.
-- The ``release`` step of the step graph failed on memory; its pass comes from the run by hand on the same databases.
+- The ``release`` step of the step graph failed on memory; its pass comes from the run outside the step graph on the same databases.
   The step graph runs the frozen database's sign-off beside the ECO route, and on this machine that left too little
   memory once; it is not changed here.
 - DRC markers were not classified by source for this run; their count is the sign-off command's.
