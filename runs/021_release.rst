@@ -48,9 +48,9 @@ From the run's console, in the order the steps ended::
 
 The step graph took 2 h 51 min 13 s of wall time from 5_3 on, with 26.6 GB in its largest process.
 
-During the ``signoff`` step free memory fell to 7 GB beside the ECO route, and from then on the ECO route was paused
-by its process id whenever less than 2.5 GB was free, in all for about 2 min 20 s before the ``release`` step began.
-The ``release`` step failed on memory, not on the design: one tile of the sign-off command's routing check was ended by
+Near the end of the ``signoff`` step free memory fell to 7 GB beside the ECO route, and from then on the ECO route was
+paused by its process id whenever less than 2.5 GB was free (about 2 min 20 s in all, within the ``release`` step).
+That margin was too small. The ``release`` step failed on memory, not on the design: one tile of the sign-off command's routing check was ended by
 the kernel's out-of-memory killer (``openroad exited with -9``; the kernel log names an 8 GB process) while the
 kit-update ECO's route held 24 GB beside it. Every other check of that run passed. ``signoff run
 signoff/desna_fex.toml --release`` was then run again on the same folder, outside the step graph, with the ECO route paused by its
