@@ -114,8 +114,8 @@ case. The table gives the fix and the test or run that covers it. Covering tests
    * - R3
      - A start written during or just after a core-only reset is accepted and lost.
      - serious
-     - ``STATUS.READY`` is 0 while the APB half of the command crossing is in reset or settling, and a start then gets
-       ``apb_pslverr`` and changes nothing.
+     - ``STATUS.READY`` is 0 from the ``apb_clk`` edge after the APB half of the command crossing enters reset until the
+       third edge after it leaves reset, and a start then gets ``apb_pslverr`` and changes nothing.
      - ``test=core_reset``
    * - R4
      - An APB-only reset clears the frame size under a running frame.

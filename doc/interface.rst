@@ -200,7 +200,7 @@ no sideband:
   ``2 q + 1``
 
 A frame takes exactly ``16 S H`` row beats. The block writes source rows into its strip buffers at a fixed rate of two beats
-every five cycles, so the source must keep ahead of that rate (section Throughput).
+every five cycles. A slower source only lowers the output rate (section Throughput).
 
 Motion
 ------
@@ -292,9 +292,11 @@ Addresses are byte offsets in ``apb_paddr``. Reserved bits read as 0 and are ign
      - block identifier
 
 ``BUSY`` is 1 from an accepted start until the frame's ``DONE`` is set, and also while the core is still finishing a frame
-that was started before an APB reset. ``READY`` is 1 when the core can take a start: both halves of the command crossing are
-out of reset and have settled for three ``apb_clk`` cycles. ``apb_irq`` is the registered AND of ``IRQ_EN`` and ``DONE``.
-``LATENCY_MAX`` is copied from the core when ``DONE`` is set.
+that was started before an APB reset. ``READY`` is 1 from the third ``apb_clk`` edge after the APB half of the command
+crossing leaves reset. ``READY`` and ``BUSY`` are 0 from the ``apb_clk`` edge after the one at which that half enters
+reset. ``apb_irq`` is the registered AND of ``IRQ_EN`` and ``DONE``, so it follows them one ``apb_clk`` edge later.
+``LATENCY_MAX`` is copied from the core when ``DONE`` is set. Read data is taken at the ``apb_clk`` edge that ends the setup
+phase, also when a reset holds the access phase.
 
 An access gets ``apb_pslverr`` = 1 and changes nothing in these cases:
 
@@ -316,7 +318,7 @@ Frame sequence
 --------------
 
 1. Software writes ``FRAME_SIZE``, then ``CTRL`` with ``START`` = 1 (and ``IRQ_EN`` as wanted).
-2. The core accepts the start a few ``core_clk`` cycles later and raises ``row_ready`` and ``mv_ready``.
+2. The core accepts the start at most 50 ``core_clk`` cycles later and raises ``row_ready`` and ``mv_ready``.
 3. The sources send the frame's row and motion beats in the orders above. Output pairs follow on ``pix_*``.
 4. When the last pair has transferred, ``row_ready`` and ``mv_ready`` are already 0, ``IRQ_STATUS.DONE`` is set within
    five ``apb_clk`` cycles, ``FRAME_COUNT`` increments, ``LATENCY_MAX`` is updated and ``BUSY`` falls.
@@ -335,8 +337,8 @@ Throughput
 With ``pix_ready`` held at 1, the block gives four pairs in every five cycles (1.6 pixels per cycle) from the first pair of a
 frame to its last, across strip and tile changes, provided that both sources offer each beat no later than two cycles after
 the previous beat of the same stream transferred, that is with idle gaps of at most one cycle. The first pair of a frame
-leaves once the first 14 source rows and the first repaired tile are in, between about 600 cycles after the start for a
-short first tile and about 1,700 for a tile of 28 block rows.
+leaves once the first 14 source rows and the first repaired tile are in. The first pair leaves at most 700 + 40 ``T``
+cycles after the ``START`` write, with ``T`` the height of the first tile in block rows.
 
 Resets
 ------
@@ -378,6 +380,8 @@ transferred before the core entered reset is discarded. While the APB logic is i
   frame finishes. Before that, ``BUSY`` may read 0, and a start is refused anyway. The completion then sets ``DONE``,
   increments ``FRAME_COUNT`` and updates ``LATENCY_MAX``. ``apb_irq`` rises only if software has set ``IRQ_EN`` again.
 - The core sees no start from the reset itself.
+- A start accepted less than 5 ns before ``apb_rst_n`` falls, or later, may be dropped by the reset, and then gives no frame
+  and no ``DONE``.
 
 A reset that meets a frame's completion may or may not report it, because the done event crosses through a synchroniser.
 This holds when ``core_rst_n`` falls within 40 ns after the frame's last pair transferred, and when ``apb_rst_n`` falls
