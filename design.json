@@ -69,7 +69,8 @@
       "+test=both_resets",
       "+test=apb",
       "+test=xbus",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=alternating"
     ]
   },
   "spec": "doc/spec.rst",

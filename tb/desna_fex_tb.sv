@@ -23,6 +23,7 @@ module desna_fex_tb;
   localparam int ROW_DEPTH   = 16384;
   localparam int MV_DEPTH    = 4096;
   localparam int PIX_DEPTH   = 32768;
+  localparam int STALL_LIMIT = 2000;                // core cycles without a beat on any stream
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -282,7 +283,8 @@ module desna_fex_tb;
   // ROW SOURCE
   int  row_index    = 0;
   int  row_idle     = 0;
-  int  row_gap_mode = 0;                          // 0 none, 1 at most one idle cycle, 2 random gaps
+  int  row_gap_mode = 0;                          // 0 none, 1 at most one idle cycle, 2 random gaps, 3 to 5 patterns
+  int  row_missed   = 0;                          // cycles of row_ready without a beat since the last beat
   bit  row_open     = 1'b0;                       // a started frame still takes rows
   bit  row_seen     = 1'b0;                       // row_ready has been 1 since the last start
   bit  sources_on   = 1'b0;
@@ -304,6 +306,27 @@ module desna_fex_tb;
     return 0;
   endfunction
 
+  // Fixed modes offer a beat in chosen core cycles and never look at ready: every other cycle in phase 0 (mode 3) or
+  // phase 1 (mode 4), or one cycle in four (mode 5). The phase comes from core_cycle, so it does not restart at a beat.
+  function automatic bit offered(input int mode, input longint cycle);
+    case (mode)
+      3:       return cycle % 2 == 0;
+      4:       return cycle % 2 == 1;
+      5:       return cycle % 4 == 0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic string pattern_name(input int mode);
+    case (mode)
+      0:       return "always valid";
+      3:       return "every other cycle in phase 0";
+      4:       return "every other cycle in phase 1";
+      5:       return "one cycle in four";
+      default: return $sformatf("gap mode %0d", mode);
+    endcase
+  endfunction
+
   always @(posedge core_clk) begin
     if (armed) begin
       if (row_ready && core_in_reset)
@@ -312,6 +335,10 @@ module desna_fex_tb;
         fail($sformatf("row_ready is 1 while no frame takes rows (beat %0d of %0d)", row_index, row_beats));
       if (row_ready)
         row_seen = 1'b1;
+      if (row_valid && row_ready)
+        row_missed = 0;
+      else if (row_ready)
+        row_missed++;
       if (row_valid && row_ready) begin
         if (row_open && !core_in_reset) begin
           row_index++;
@@ -326,9 +353,10 @@ module desna_fex_tb;
       if (core_in_reset) begin
         row_index = 0;
         row_open = 1'b0;
+        row_missed = 0;
       end
     end
-    if (sources_on && row_idle == 0) begin
+    if (sources_on && row_idle == 0 && offered(row_gap_mode, core_cycle + 1)) begin
       row_valid <= 1'b1;
       if (row_index < row_beats)
         row_data <= row_mem[row_index];
@@ -342,6 +370,7 @@ module desna_fex_tb;
   int  mv_index    = 0;
   int  mv_idle     = 0;
   int  mv_gap_mode = 0;
+  int  mv_missed   = 0;
   bit  mv_open     = 1'b0;
 
   always @(posedge core_clk) begin
@@ -350,6 +379,10 @@ module desna_fex_tb;
         fail("mv_ready is 1 while the core is in reset");
       else if (mv_ready && !mv_open)
         fail($sformatf("mv_ready is 1 while no frame takes motion (beat %0d of %0d)", mv_index, mv_beats));
+      if (mv_valid && mv_ready)
+        mv_missed = 0;
+      else if (mv_ready)
+        mv_missed++;
       if (mv_valid && mv_ready) begin
         if (mv_open && !core_in_reset) begin
           mv_index++;
@@ -364,9 +397,10 @@ module desna_fex_tb;
       if (core_in_reset) begin
         mv_index = 0;
         mv_open = 1'b0;
+        mv_missed = 0;
       end
     end
-    if (sources_on && mv_idle == 0) begin
+    if (sources_on && mv_idle == 0 && offered(mv_gap_mode, core_cycle + 1)) begin
       mv_valid <= 1'b1;
       if (mv_index < mv_beats)
         mv_data <= mv_mem[mv_index];
@@ -637,6 +671,7 @@ module desna_fex_tb;
   real frame_ppc      = 0.0;
   bit  frame_slow     = 1'b0;                     // fewer than 1.6 pixels per cycle
   real frame_start_time = 0.0;
+  bit  frame_stopped  = 1'b0;
 
   task automatic do_load_case(input string name);
     string path;
@@ -733,14 +768,38 @@ module desna_fex_tb;
       fail($sformatf("START for %s gave status %0d", case_name, apb_status));
   endtask
 
+  // The longest pause of a working frame is the sink's, at most 400 cycles, so a frame in which no stream has moved
+  // for STALL_LIMIT cycles has stopped.
   task automatic do_wait_frame_out(input int target, input int limit_apb);
     int waited;
+    int rows_seen;
+    int motion_seen;
+    int pairs_seen;
+    longint moved_cycle;
     waited = 0;
-    while (frames_out < target && waited < limit_apb) begin
+    rows_seen = row_index;
+    motion_seen = mv_index;
+    pairs_seen = pix_index;
+    moved_cycle = core_cycle;
+    frame_stopped = 1'b0;
+    while (frames_out < target && waited < limit_apb && !frame_stopped) begin
       apb_wait(1);
       waited++;
+      if (row_index != rows_seen || mv_index != motion_seen || pix_index != pairs_seen) begin
+        rows_seen = row_index;
+        motion_seen = mv_index;
+        pairs_seen = pix_index;
+        moved_cycle = core_cycle;
+      end else if (core_cycle - moved_cycle >= STALL_LIMIT)
+        frame_stopped = 1'b1;
     end
-    if (frames_out < target)
+    if (frame_stopped)
+      fail({$sformatf("%s: frame stopped, no beat on any stream since core cycle %0d", case_name, moved_cycle),
+            $sformatf(", %0d of %0d pairs, %0d of %0d rows, %0d of %0d motion beats", pix_index, pair_count,
+                      row_index, row_beats, mv_index, mv_beats),
+            $sformatf(", row_ready 1 in %0d cycles since the last row, mv_ready 1 in %0d since the last motion beat",
+                      row_missed, mv_missed)});
+    else if (frames_out < target)
       fail($sformatf("%s: no end of frame, %0d of %0d pairs, %0d of %0d rows, %0d of %0d motion beats", case_name,
                      pix_index, pair_count, row_index, row_beats, mv_index, mv_beats));
   endtask
@@ -809,6 +868,8 @@ module desna_fex_tb;
     do_wait_ready(20);
     do_start_frame(irq_enable, 1'b0, accepted);
     do_wait_frame_out(frames_out + 1, 40 * pair_count + 2000);
+    if (frame_stopped)
+      return;
     frame_ppc = 2.0 * pair_count / real'(last_pair_cycle - first_pair_cycle + 1);
     frame_slow = 10 * longint'(pair_count) < 8 * (last_pair_cycle - first_pair_cycle + 1);
     do_finish_frame(irq_enable);
@@ -1002,6 +1063,39 @@ module desna_fex_tb;
 
   task automatic test_tile_edge();
     run_frame("tile_edge", 1, 2, 1, 1'b1);
+  endtask
+
+  // Sources that offer on a fixed pattern of cycles are inside the throughput promise, except at one cycle in four.
+  // A stopped frame is dropped by a core reset so that the next pattern starts from idle.
+  task automatic alternating_frame(input string name, input int row_gaps, input int mv_gaps);
+    int failed;
+    failed = errors;
+    run_frame(name, row_gaps, mv_gaps, 0, 1'b1);
+    if (frame_stopped) begin
+      pulse_reset(1'b1, 1'b0, $realtime + 2.0, RESET_NS);
+      apb_wait(10);
+      wait_ready(20);
+    end else if (frame_slow && row_gaps != 5 && mv_gaps != 5)
+      fail($sformatf("%s: %0.4f pixels per cycle with rows %s and motion %s", name, frame_ppc,
+                     pattern_name(row_gaps), pattern_name(mv_gaps)));
+    $display("alternating %s: rows %s, motion %s, %s", name, pattern_name(row_gaps), pattern_name(mv_gaps),
+             choose(errors == failed, "passed", choose(frame_stopped, "stopped", "failed")));
+  endtask
+
+  task automatic test_alternating();
+    string frames [2];
+    frames[0] = "small";
+    frames[1] = "workload";
+    foreach (frames[i]) begin
+      // motion on a pattern
+      alternating_frame(frames[i], 0, 3);
+      alternating_frame(frames[i], 0, 4);
+
+      // rows on a pattern
+      alternating_frame(frames[i], 3, 0);
+      alternating_frame(frames[i], 4, 0);
+      alternating_frame(frames[i], 5, 0);
+    end
   endtask
 
   // Asserts core_rst_n for its minimum time once a running frame has given stop_pair pairs.
@@ -1752,6 +1846,7 @@ module desna_fex_tb;
       "apb":         test_apb();
       "xbus":        test_xbus();
       "test_mode":   test_test_mode();
+      "alternating": test_alternating();
       default:       fail({"unknown test '", test_name, "'"});
     endcase
     apb_wait(10);
