@@ -126,12 +126,12 @@ module fex_motion_loader (
     end
 
     // READY
-    // Ready is registered and rises at most every other cycle, because a beat takes two writes. It stays low once the
-    // tile's last beat has landed, so a beat of the next tile waits until its buffer is known to be free.
+    // Ready is registered and falls for one cycle after each transfer, because a beat takes two writes. It stays low
+    // once the tile's last beat has landed, so a beat of the next tile waits until its buffer is known to be free.
     logic last_beat_busy;
 
     assign last_beat_busy = (beat_landing | second_q) & (address_q[7:1] == {last_row_q, 2'b11});
-    assign mv_ready_next = (state_q == STATE_LOAD) & ~mv_ready_q & ~last_beat_busy;
+    assign mv_ready_next = (state_q == STATE_LOAD) & ~(mv_ready_q & mv_valid) & ~last_beat_busy;
 
     // RAW WRITES
     assign raw_write = beat_landing | second_q;

@@ -218,17 +218,19 @@ module fex_strip_loader (
     end
 
     // ROW READY
-    // Ready is registered, so it allows for a beat that may transfer at this edge. It drops in front of a beat that
-    // may be the frame's last until that beat is seen, so no extra beat is taken.
+    // Ready is registered, so it counts the beat that transfers at this edge. It drops after the frame's last beat has
+    // transferred, so no extra beat is taken.
     logic       source_open_next;
     logic       final_beat_next;
+    logic       beat_taken;
     logic [3:0] room_needed;
 
     assign source_open_next = source_open_q & ~(beat_landing & source_final_beat);
     assign final_beat_next = source_strip_end_q & source_pair_end_q
                              & (beat_landing ? source_beat_q == 5'd30 : source_beat_q == 5'd31);
-    assign room_needed = buffered_next + {3'b000, row_ready};
-    assign row_ready_next = source_open_next & ~(row_ready & final_beat_next) & (room_needed < 4'd8);
+    assign beat_taken = row_ready & row_valid;
+    assign room_needed = buffered_next + {3'b000, beat_taken};
+    assign row_ready_next = source_open_next & ~(beat_taken & final_beat_next) & (room_needed < 4'd8);
 
     // OUTPUTS
     assign bank_write = bank_write_q;
