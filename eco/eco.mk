@@ -66,7 +66,7 @@ $(ECO_BUILD)/reports/6_timing_%.txt: $(ECO_BUILD)/6_final.spef eco/report.tcl co
 ECO_DATABASE = $(ECO_BUILD)/6_final.odb
 CHECK_MACROS = openroad -python -no_init scripts/check_macros.py
 ECO_CHECK_VARIABLES = FINAL_DATABASE=$(ECO_DATABASE) CHECKS_BUILD=$(ECO_CHECKS_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt ROUTE_COUNT=$(ECO_BUILD)/reports/3_route_violations.txt
+	SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt ROUTE_COUNT=$(ECO_BUILD)/reports/3_route_violations.txt CLOCK_KIT=$(KIT_DIR)
 
 eco-signoff:
 	status=0; \

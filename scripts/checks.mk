@@ -1,13 +1,15 @@
 CHECKS_BUILD ?= build/checks
 FINAL_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_DATABASE ?= $(FINAL_DATABASE)
+# The ECO database is timed on the updated kit.
+CLOCK_KIT ?= $(FLOW_HOME)/platforms/asap7
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SIGNOFF_CONFIG ?= signoff/desna_fex.toml
 ROUTE_COUNT ?= $(FLOW_BUILD)/reports/5_4_route_violations.txt
 
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
 CELL_REPORT = openroad -python -no_init scripts/cell_report.py
-CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --config $(SIGNOFF_CONFIG)
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --config $(SIGNOFF_CONFIG) --kit $(CLOCK_KIT)
 TEST_CHECKS = $(PYTHON) scripts/test_checks.py
 ROUTE_VIOLATIONS = $(PYTHON) scripts/route_violations.py
 

@@ -33,13 +33,13 @@ def parse_modes(config, entries):
     return modes
 
 
-def run_session(database, mode, sdc_files, corner, build, timeout, scan_enable):
+def run_session(database, mode, sdc_files, corner, build, timeout, scan_enable, kit):
     output = build / ("%s_%s.txt" % (mode, corner))
     log = build / ("%s_%s.log" % (mode, corner))
     output.unlink(missing_ok=True)
     environment = dict(os.environ, CHECK_DATABASE=str(database), CHECK_MODE=mode, CHECK_CORNER=corner,
-                       CHECK_SDC=" ".join(sdc_files), CHECK_OUTPUT=str(output), CHECK_SCAN_ENABLE=scan_enable)
-    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+                       CHECK_SDC=" ".join(sdc_files), CHECK_OUTPUT=str(output), CHECK_SCAN_ENABLE=scan_enable,
+                       CHECK_KIT=str(kit))
     try:
         with open(log, "w") as file:
             result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", "scripts/clock_report.tcl"],
@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--scan-enable", default="scripts/scan_enable.sdc",
                         help="constraints that time scan_en in shift")
+    parser.add_argument("--kit", required=True, help="platform folder whose Liberty and extraction rules are read")
     arguments = parser.parse_args()
 
     failures = []
@@ -148,6 +149,11 @@ def main():
     if not database.exists():
         print("clock_report: FAIL: missing database %s" % database)
         sys.exit(1)
+    kit = pathlib.Path(arguments.kit).resolve()
+    for name in ("rcx_patterns.rules", "setRC.tcl", "liberty_suppressions.tcl", "lib/NLDM"):
+        if not (kit / name).exists():
+            print("clock_report: FAIL: the kit %s has no %s" % (arguments.kit, name))
+            sys.exit(1)
     if "shift" in modes and not pathlib.Path(arguments.scan_enable).exists():
         print("clock_report: FAIL: missing SDC %s" % arguments.scan_enable)
         sys.exit(1)
@@ -166,7 +172,7 @@ def main():
         for mode, files in modes.items():
             for corner in CORNERS:
                 sessions[mode, corner] = pool.submit(run_session, database, mode, files, corner, build,
-                                                     arguments.timeout, arguments.scan_enable)
+                                                     arguments.timeout, arguments.scan_enable, kit)
     results = {}
     for (mode, corner), future in sessions.items():
         lines, error = future.result()
@@ -178,6 +184,7 @@ def main():
     # REPORT
     parasitics = sorted({rows.get("parasitics", "none") for rows in results.values()})
     report = ["Clock trees of %s, in ps, with %s parasitics." % (arguments.database, " and ".join(parasitics)),
+              "Liberty and extraction rules from %s." % kit,
               "Insertion is the late arrival of the rising edge at the flops it reaches (noclk counts the others).",
               "Port registers are placed against the clock's mean arrival, taken midway between early and late.",
               "",

@@ -1,4 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
+set platform $::env(CHECK_KIT)
 set corner $::env(CHECK_CORNER)
 set output [open $::env(CHECK_OUTPUT) w]
 

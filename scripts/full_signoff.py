@@ -20,8 +20,9 @@ def last_line(path, pattern):
 
 
 class Step:
-    def __init__(self, name, command, needs=(), verdict=None, oom_score=None, alone=False):
+    def __init__(self, name, command, needs=(), after=(), verdict=None, oom_score=None, alone=False):
         self.name, self.command, self.needs, self.verdict, self.oom_score = name, command, needs, verdict, oom_score
+        self.after = after
         self.alone = alone
         self.done = threading.Event()
         self.passed = False
@@ -50,8 +51,8 @@ class Run:
         step.done.set()
 
     def execute(self, step):
-        # A step runs only when every step that it needs has passed.
-        for need in step.needs:
+        # A step runs only when every step that it needs has passed, and only once the steps it comes after have ended.
+        for need in list(step.needs) + list(step.after):
             self.steps[need].done.wait()
         failed = [need for need in step.needs if not self.steps[need].passed]
         if failed:
@@ -131,7 +132,7 @@ def main():
     eco_database = os.path.join(arguments.eco_build, "6_final.odb")
     frozen_database = os.path.join(arguments.flow_build, "6_final.odb")
     eco_variables = ["FINAL_DATABASE=" + eco_database, "CHECKS_BUILD=" + eco_checks,
-                     "SIGNOFF_CONFIG=" + arguments.eco_config,
+                     "SIGNOFF_CONFIG=" + arguments.eco_config, "CLOCK_KIT=" + arguments.kit_dir,
                      "ROUTE_COUNT=" + os.path.join(arguments.eco_build, "reports", "3_route_violations.txt")]
     run = Run(logs)
 
@@ -141,16 +142,17 @@ def main():
         run.add(Step(stage, make + [stage], needs=[previous] if previous else []))
     run.add(Step("route-drc", make + ["route-drc"], needs=["final"]))
 
-    # Sign-off and the own checks of the frozen database run beside the ECO, which needs only its database. They give
-    # way first if memory runs out, so that the ECO route is never the process that is ended.
+    # The ECO route holds up to 26 GB and a sign-off run up to 15 GB, which together with any other check exceeds the
+    # memory of a 47 GB machine. So the frozen database is judged only once the ECO step has ended, whether it passed or
+    # not, and no sign-off run overlaps another.
     judge = [
-        Step("signoff", [arguments.signoff, "run", arguments.config] + flags, needs=["final"], verdict=signoff_verdict,
-             oom_score=500, alone=True),
-        Step("scan-shift", make + ["scan-shift"], needs=["final"], oom_score=500),
-        Step("cells", make + ["cells"], needs=["final"], oom_score=500),
-        Step("clocks", make + ["clocks"], needs=["final"], oom_score=500),
-        Step("reset-x", make + ["reset-x"], oom_score=500),
-        Step("checks-cases", make + ["checks-cases"], needs=["final"], oom_score=500),
+        Step("signoff", [arguments.signoff, "run", arguments.config] + flags, needs=["final"], after=["eco"],
+             verdict=signoff_verdict, oom_score=500, alone=True),
+        Step("scan-shift", make + ["scan-shift"], needs=["final"], after=["eco"], oom_score=500),
+        Step("cells", make + ["cells"], needs=["final"], after=["eco"], oom_score=500),
+        Step("clocks", make + ["clocks"], needs=["final"], after=["eco"], oom_score=500),
+        Step("reset-x", make + ["reset-x"], after=["eco"], oom_score=500),
+        Step("checks-cases", make + ["checks-cases"], needs=["final"], after=["eco"], oom_score=500),
     ]
     for step in judge:
         run.add(step)
@@ -160,8 +162,6 @@ def main():
         Step("kit-update", make + ["kit-update"]),
         Step("eco", make + ["eco"], needs=["final", "kit-update"]),
         Step("eco-route-drc", make + ["route-drc"] + eco_variables, needs=["eco"]),
-        Step("eco-signoff", [arguments.signoff, "run", arguments.eco_config] + flags, needs=["eco"], verdict=signoff_verdict,
-             alone=True),
         Step("eco-cells", make + ["cells-strict"] + eco_variables, needs=["eco"]),
         Step("eco-scan-shift", make + ["scan-shift"] + eco_variables, needs=["eco"]),
         Step("eco-clocks", make + ["clocks"] + eco_variables, needs=["eco"]),
@@ -169,6 +169,8 @@ def main():
              [eco_database, "--frozen", frozen_database, "--report", os.path.join(eco_checks, "macros.txt")],
              needs=["eco"]),
         Step("eco-views", make + ["eco-views"], needs=["eco", "views"]),
+        Step("eco-signoff", [arguments.signoff, "run", arguments.eco_config] + flags, needs=["eco"], verdict=signoff_verdict,
+             alone=True),
     ]
     for step in eco:
         run.add(step)
