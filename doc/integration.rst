@@ -99,41 +99,43 @@ Power
 
 The block's supply pins are the M9 straps of VDD and VSS, at a pitch of 10.8 um over the whole core. The SoC grid feeds them
 from above. The grid is sized for the block's own static drop to stay within 2% of the supply, with the macros taken at
-4 mW for each 256x64 and 2.5 mW for each 256x32. On the routed block of record 021 (release 1.1) it measured 0.94% on VDD and 0.94% on VSS, with every M9 strap taken
+4 mW for each 256x64 and 2.5 mW for each 256x32. On the routed block of record 022 (release 1.2) it measured 0.91% on VDD and 0.87% on VSS, with every M9 strap taken
 as a source. The SoC's share of
 the drop comes on top of the block's.
 
-The sign-off power on the workload is 169.8 mW (record 021). The sign-off command adds each macro's stated figure to
+The sign-off power on the workload is 169.8 mW (record 022). The sign-off command adds each macro's stated figure to
 its own Liberty power (2.8 mW each), so the 20 macros count 130.0 mW, and the drop above is judged at that power, more
-than the stated 74 mW. The standard cells take 39.8 mW: 11.3 mW in the clock network, 15.4 mW in flip-flops and
-13.2 mW in combinational logic. The grid's rail-to-M5 via stacks are two single cuts since release 1.1, which raised
-the drop from the 0.78% of release 1.0 to 0.94%.
+than the stated 74 mW. The standard cells take 39.8 mW: 11.3 mW in the clock network, 15.3 mW in flip-flops and
+13.2 mW in combinational logic. The grid's rail-to-M5 via stacks are two single cuts.
 
 What the ECO changed and what it kept
 -------------------------------------
 
-The ECO database is the frozen database re-closed on the updated kit (record 021, release 1.1):
+The ECO database is the frozen database re-closed on the updated kit (record 022, release 1.2):
 
 - Kept: the logic (proved equivalent to the frozen synthesized netlist), every pin, the pin order, the outline, the
   20 macros' places and orientations, the 16 scan chains (flushed again on the ECO database) and every register's
   name. No cell of the frozen database was removed, resized or moved.
-- Changed: 15 buffers added, 6 on nets within 10% of the slew limit under the higher wire capacitance (two of them
-  splitting nets into groups) and 9 for hold at FF; 29 nets routed again.
+- Changed: 14 buffers added, 9 on nets within 10% of the slew limit under the higher wire capacitance (five of them
+  splitting one net into groups) and 5 for hold at FF; 23 nets routed again.
 - No banned cell was in the frozen database, so no cell was swapped.
 
-Timing of the ECO database on the updated kit: setup +50.2 ps (``shift`` +765.6 ps) at SS, hold +9.9 ps at FF, port-register skew
-16.9 ps, clock slew 59.3 ps, static drop 0.95% on VDD, 0.95% on VSS.
+Timing of the ECO database on the updated kit: setup +39.5 ps (``shift`` +757.2 ps) at SS, hold +9.3 ps at FF,
+port-register skew 19.6 ps, clock slew 58.4 ps, static drop 0.92% on VDD, 0.88% on VSS. Its own clock report, on the
+updated kit's Liberty and extraction rules, gives ``core_clk`` 77.3 ps of skew at SS (insertion 322.5 to 399.8 ps) and
+``scan_en`` in ``shift`` +4,899.4 ps setup at SS and +40.8 ps hold at FF.
 
 Known limits
 ------------
 
 - The fakeram macros are black boxes with typical-only timing views and stated power (4 mW for each 256x64, 2.5 mW
   for each 256x32), so every timing, power and drop figure that involves them is an estimate.
-- ``core_clk`` has 74.4 ps of skew at SS over its 8,868 flops (insertion 315.0 to 389.4 ps), set by the lane flops'
-  gated branches, and hold at FF has 9.3 ps of margin in the frozen database (record 021).
+- ``core_clk`` has 74.1 ps of skew at SS over its 8,868 flops (insertion 317.5 to 391.5 ps), set by the lane flops'
+  gated branches, and hold at FF has 9.2 ps of margin in the frozen database (record 022). The ECO database's figures
+  are given above.
 - ``scan_en`` is held at 1 by case analysis in the sign-off ``shift`` mode, so sign-off does not time the enable tree.
-  The project's clock report times it with 4 ns outside against each clock it reaches: +4,718.5 ps setup at SS and
-  +14.8 ps hold at FF in record 021.
-- The DRC deck ran on 84 of the die's 416 windows at sign-off, and 51,268 markers in 16 rules that stock ASAP7 blocks
-  break too were not judged (frozen database, record 021).
+  The project's clock report times it with 4 ns outside against each clock it reaches: +4,897.0 ps setup at SS and
+  +22.7 ps hold at FF in the frozen database (record 022).
+- The DRC deck ran on 84 of the die's 416 windows at sign-off, and 50,746 markers in 15 rules that stock ASAP7 blocks
+  break too were not judged (frozen database, record 022).
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.

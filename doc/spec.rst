@@ -357,8 +357,9 @@ the extracted layout against each clock it reaches.
      - 4 ns
 
 Budgets hold in both directions, so a ready signal has the budget of its data. Every streaming port is registered inside
-the block with no logic before the register or after it, beyond the reset gating of ready and valid outputs and the load
-enable that ``pix_ready`` gives the output register. APB is the exception. With no wait states, the address and write data
+the block with no logic before the register or after it, beyond the reset gating of ready and valid outputs, the load
+enable that ``pix_ready`` gives the output register, and the transfer term that ``row_valid`` and ``mv_valid`` give the
+registered ready of their stream. APB is the exception. With no wait states, the address and write data
 are decoded before the registers, and ``apb_pslverr`` is judged in the access phase. At 100 MHz the 4 ns budgets leave
 2 ns for that path. Port registers are clocked
 from ungated branches, so they stay within the sign-off window around their clock's mean arrival.

@@ -27,3 +27,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 020_release_name_clash,sign-off (failed: netlist names),62.6,0.0,9.3,0,0,8619,61084,23dd10c
 021_release,sign-off (release 1.1),62.6,0.0,9.3,0,0,8619,61084,8a1c69f
 021_release eco,sign-off (updated kit; release 1.1),50.2,0.0,9.9,0,0,8620,61099,8a1c69f
+022_release,sign-off (release 1.2),48.4,0.0,9.2,0,0,8613,61143,bac2745
+022_release eco,sign-off (updated kit; release 1.2),39.5,0.0,9.3,0,0,8615,61157,bac2745
